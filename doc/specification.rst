@@ -1,0 +1,476 @@
+IBDFE engine specification
+==========================
+
+The IBDFE engine equalizes one 512-symbol single-carrier block of the 60 GHz
+modem at a time. A block holds 64 guard symbols followed by 448 data symbols.
+A memory-based transform takes the block to the frequency domain, the
+weighting unit applies a feedforward and a feedback weight to every bin, the
+transform takes the result back to the time domain, and the slicer makes hard
+decisions with the help of a two-tap noise predictor. Except in the last
+pass, the decisions go through the transform again and feed the next pass.
+One to three passes run per block.
+
+The engine is one flat ASAP7 block, ``ibdfe``, clocked by ``core_clk`` at
+941 ps (1.0625 GHz at SS, 0.63 V, 100 C). Its registers are reached over APB
+on ``apb_clk`` at 100 MHz, which is asynchronous to ``core_clk``. The
+baseband instantiates 28 engines and hands each one block in turn. What is
+seen at the ports and registers is specified in the interface specification.
+
+Parameters
+----------
+
+=========  =======  ===========================================================
+name       value    meaning
+=========  =======  ===========================================================
+``LANES``  1        bins per cycle through weighting and slicing (1 or 2)
+=========  =======  ===========================================================
+
+The cell count that sets ``LANES`` is recorded under `Size and flop budget`_.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   samples --> stream_in --> set A --+
+                                     |          u_rx (Y, pass 1 -> 2, 3)
+   weights --> stream_in --> u_wt ---|-----+       |
+                                     v     v       v
+                  fft_engine <--> ws_ports <--> weighting
+                  (A <-> B)          ^  ^
+                                     |  +------> slicer <--> u_err
+                                     |              |
+                                     +--------------+--> stream_out --> symbols
+
+The workspace holds two sets, A and B, each of two single-port macros. A
+transform stage reads one set and writes the other. Every transform starts
+from set A and leaves its result in set B.
+
+Number formats and rounding
+---------------------------
+
+All arithmetic is two's complement and bit-exact to the reference model.
+
+============================  ==========================================
+quantity                      format
+============================  ==========================================
+input sample I, Q             12 bits, Q1.11
+transform data I, Q           16 bits
+twiddle cos, sin              14 bits, Q1.13
+weights F, B (I, Q)           16 bits, Q2.14
+feedback scale s_p            16 bits unsigned, Q2.14, at most 16384
+predictor taps c1, c2         16 bits signed, Q2.14
+stored error I, Q             8 bits
+decision, slicer output I, Q  16 bits
+============================  ==========================================
+
+Two operations are used throughout. ``rnd(x, s)`` divides ``x`` by ``2^s``
+and rounds half away from zero. In hardware it is
+
+.. code-block:: text
+
+   rnd(x, s) = (x + 2^(s-1) - (x < 0 ? 1 : 0)) >>> s
+
+``sat_w(x)`` clamps ``x`` to the range of a ``w``-bit signed number. For
+example ``rnd(-3, 1) = -2``, ``rnd(3, 1) = 2``, ``rnd(-2, 1) = -1`` and
+``sat_16(32768) = 32767``.
+
+A sample enters the transform as ``x = s << 4``, so a full-scale sample
+becomes a full-scale 16-bit point.
+
+Transform
+---------
+
+The transform is a 512-point decimation-in-frequency FFT with four radix-4
+stages and one radix-2 stage. It runs one radix-4 butterfly, or two radix-2
+butterflies, per cycle, which is four points a cycle. The inverse transform
+uses the same stages with conjugate twiddles. Each radix-4 stage scales by
+1/4 and the radix-2 stage by 1/2, so both directions scale by 1/512.
+
+Point positions
+~~~~~~~~~~~~~~~
+
+A set holds 512 points. Point position ``n`` (0 to 511) lies in word
+``w = n >> 1`` (0 to 255), in the low half (bits 31:0) when ``n`` is even and
+in the high half (bits 63:32) when it is odd. A point is ``{Q, I}`` with I in
+the low 16 bits. Word ``w`` lies in bank ``P(w) = w[0] ^ w[2] ^ w[4] ^ w[6]``
+at macro address ``w[7:1]``.
+
+================  ========================  =====
+set               bank 0                    bank 1
+================  ========================  =====
+A                 ``u_ws0``                 ``u_ws1``
+B                 ``u_ws2``                 ``u_ws3``
+================  ========================  =====
+
+Every access pattern below reads two words that lie in different banks and
+writes two words that lie in different banks, so a macro never gets two
+requests in one cycle. The parity ``P`` changes whenever exactly one of the
+bits 0, 2, 4 or 6 of the word index changes.
+
+Stages
+~~~~~~
+
+Stage ``s`` (1 to 4) combines the points ``b``, ``b + S``, ``b + 2S`` and
+``b + 3S`` with the stride ``S = 128, 32, 8, 2``. The butterfly bases ``b``
+are the positions whose stage digit is zero: ``n[8:7]`` in stage 1,
+``n[6:5]`` in stage 2, ``n[4:3]`` in stage 3 and ``n[2:1]`` in stage 4. The
+radix-2 stage 5 combines ``2w`` and ``2w + 1``. Results are written in place,
+into the same positions of the other set.
+
+=====  ======  =========  ==========  ========================================
+stage  reads   writes     stride      words read in a pair of cycles
+=====  ======  =========  ==========  ========================================
+1      A       B          128         ``w, w+64`` then ``w+128, w+192``
+2      B       A          32          ``w, w+16`` then ``w+32, w+48``
+3      A       B          8           ``w, w+4`` then ``w+8, w+12``
+4      B       A          2           ``w, w+1`` then ``w+2, w+3``
+5      A       B          1           ``w, w+1`` in one cycle
+=====  ======  =========  ==========  ========================================
+
+In stages 1 to 4 one word holds the same input of two neighbouring
+butterflies ``b`` and ``b + 1``, so the engine reads two words in the first
+cycle, holds them in a four-point staging register, reads the other two in
+the second cycle and then runs butterflies ``b`` and ``b + 1``. The pairs are
+taken in increasing order of ``b``, so a stage reads for exactly 128 cycles.
+The write path collects the outputs of the two butterflies into the four
+words ``w(b), w(b+S), w(b+2S), w(b+3S)`` and writes them two a cycle, in the
+same order as they were read. Stage 5 reads words ``2c`` and ``2c + 1`` in
+cycle ``c`` (0 to 127).
+
+A stage starts reading only when the previous stage has written its last
+word. The gap between the last read of one stage and the first read of the
+next is the turnaround, which must not exceed 9 cycles.
+
+Butterflies
+~~~~~~~~~~~
+
+For the radix-4 butterfly with inputs ``a0`` to ``a3`` (16-bit complex):
+
+.. code-block:: text
+
+   t0 = a0 + a2        t1 = a0 - a2
+   t2 = a1 + a3        t3 = a1 - a3
+   y0 = t0 + t2        y2 = t0 - t2
+   forward:  y1 = t1 - j t3    y3 = t1 + j t3
+   inverse:  y1 = t1 + j t3    y3 = t1 - j t3
+   v_k = sat_16(rnd(y_k, 2))          for I and Q separately
+
+where ``t1 - j t3 = (t1.I + t3.Q) + j (t1.Q - t3.I)``. The outputs are then
+multiplied by the twiddles. With ``v = (vr, vi)`` and ``W = (c, d)``:
+
+.. code-block:: text
+
+   out.I = sat_16(rnd(vr * c - vi * d, 13))
+   out.Q = sat_16(rnd(vr * d + vi * c, 13))
+
+A twiddle whose exponent is zero passes the point unchanged, so ``v0`` is
+never multiplied. The radix-2 butterfly gives
+``out0 = sat_16(rnd(a0 + a1, 1))`` and ``out1 = sat_16(rnd(a0 - a1, 1))`` with
+no twiddle.
+
+Twiddles
+~~~~~~~~
+
+In stage ``s`` (1 to 4), output ``k`` of the butterfly with base ``b`` is
+multiplied by ``W^e`` with ``e = (b mod S) * k * 4^(s-1)``, taken mod 512.
+The twiddle is
+
+.. code-block:: text
+
+   forward: c = sat_14(round(8192 cos(2 pi e / 512)))
+            d = sat_14(round(-8192 sin(2 pi e / 512)))
+   inverse: d = sat_14(round(8192 sin(2 pi e / 512)))
+
+with rounding half away from zero. ``sat_14`` turns +8192 into 8191, which
+only matters at ``e = 128`` and ``e = 384`` (sin = 1), since ``e = 0`` is not
+multiplied. The twiddle generator holds the 129 values of ``cos`` over the
+first quadrant in a table and builds the others by symmetry. The table is
+generated with the model and committed with its generator.
+
+Frequency order
+~~~~~~~~~~~~~~~
+
+After stage 5, bin ``k`` lies at position ``p(k)``, the base-4 digit
+reversal of ``k``:
+
+.. code-block:: text
+
+   p(k) = {k[1:0], k[3:2], k[5:4], k[7:6], k[8]}
+
+Bins ``k`` and ``k + 1`` (``k`` even) differ in ``p[7]``, so their words lie
+in different banks. The same reversal holds for the inverse transform, whose
+time sample ``n`` lies at ``p(n)``.
+
+Weighting
+---------
+
+The weighting unit takes the bins in natural order, ``k = 0`` to 511, and
+computes for each bin
+
+.. code-block:: text
+
+   A  = F * Y                                 (complex, exact)
+   Bs = sat_16(rnd(s_p * B, 14))              (I and Q separately)
+   C  = Bs * D                                (complex, exact)
+   Z  = sat_16(rnd(A - C, 11))                (I and Q separately)
+
+``F`` and ``B`` are the bin's feedforward and feedback weights, ``Y`` is the
+received spectrum and ``D`` the spectrum of the previous pass's decisions. In
+pass 1 the feedback term is zero (``C = 0``) and the feedback multipliers are
+idle. The shift of 11, three less than the 14 fraction bits of the weights,
+is the weighting gain step: it multiplies the spectrum by 8 to use the
+16-bit range of the inverse transform.
+
+=======  =============================  ================================
+pass     reads                          writes
+=======  =============================  ================================
+1        Y at ``p(k)`` in B, ``u_wt``   Z to A (natural pairs), Y to u_rx
+2, 3     Y from u_rx, D at ``p(k)`` in  Z to A (natural pairs)
+         B, ``u_wt``
+=======  =============================  ================================
+
+``u_rx`` and ``u_wt`` hold two bins a word in natural order: word ``i`` holds
+bin ``2i`` in its low half and bin ``2i + 1`` in its high half. A weight
+entry is ``{FB.Q, FB.I, FF.Q, FF.I}`` from bit 63 down, the same as the
+weights port. Z is written as natural pairs, word ``k >> 1`` of set A, since
+the inverse transform takes its input in natural order.
+
+Slicer and noise predictor
+--------------------------
+
+The slicer takes the time samples in natural order, ``n = 0`` to 511 (64 to
+511 in the last pass), reading ``z`` at position ``p(n)`` of set B. For each
+symbol
+
+.. code-block:: text
+
+   z' = sat_16(z << 6)                                    (slicer gain step)
+   q  = rnd(c1 * e[n-1] + c2 * e[n-2], 8)                 (I and Q separately)
+   u  = sat_16(z' - q)
+   d  = decide(u, n)
+   e  = sat_8(rnd(z' - d, 6))                             (I and Q separately)
+
+``e[n-1]`` and ``e[n-2]`` are the stored errors of the previous pass, with
+indices taken mod 512, so ``n = 0`` uses ``e[511]`` and ``e[510]``. In pass 1
+``q = 0`` and the predictor is idle. The taps are real and act on I and Q
+alike.
+
+Decisions use these levels (I and Q separately, a tie at zero counts as
+positive):
+
+==============  ========================================================
+modulation      decision
+==============  ========================================================
+pi/2-BPSK       ``n`` even: ``d = (±16384, 0)`` by the sign of ``u.I``;
+                ``n`` odd: ``d = (0, ±16384)`` by the sign of ``u.Q``
+QPSK            ``±11585`` by the sign of each component
+16-QAM          ``+15543`` if ``v >= 10362``, ``+5181`` if
+                ``0 <= v < 10362``, ``-5181`` if ``-10362 <= v < 0``,
+                ``-15543`` if ``v < -10362``
+==============  ========================================================
+
+Guard positions 0 to 63 are always decided as pi/2-BPSK, because the guard
+sequence is pi/2-BPSK, whatever the data modulation. They are never output.
+
+Except in the last pass, the slicer writes ``d`` to set A as natural pairs
+(word ``n >> 1``) and ``e`` to ``u_err``, four symbols a word: symbol ``n``
+takes bits ``16(n mod 4) + 15`` down to ``16(n mod 4)`` of word ``n >> 2``,
+with I in the low byte. In the last pass it writes neither, and instead sends
+``u`` of the data positions 64 to 511 to the symbol port. Each output symbol
+is ``{u.Q, u.I}``.
+
+Because the transforms scale by 1/512 each, the weighting gain step (x8) and
+the slicer gain step (x64) restore the time-domain amplitude: a QPSK symbol
+of amplitude 16384 leaves the inverse transform at about 256 and reaches the
+decision at about 16384. The model's report gives the cost of these steps
+against floating point.
+
+Schedule
+--------
+
+=====================  ==========  =========  ============================
+phase                  reads       writes     cycles at ``LANES = 1``
+=====================  ==========  =========  ============================
+sample load            port        A          128, overlapped
+received FFT           A, B        B          5 x (128 + turnaround)
+weighting, pass p      B, u_rx,    A, u_rx    512 + latency
+                       u_wt
+IFFT                   A, B        B          5 x (128 + turnaround)
+slice                  B, u_err    A, u_err   512 + latency
+decision FFT           A, B        B          5 x (128 + turnaround)
+last slice             B, u_err    symbols    448 + latency
+=====================  ==========  =========  ============================
+
+A block with ``P`` passes runs the received FFT, then for each pass the
+weighting, the IFFT and the slice, and a decision FFT after every slice but
+the last. At three passes this is six transforms, three weighting phases,
+two full slices and one last slice. With a turnaround of 9 cycles and a
+pipeline latency of at most 12 cycles per weighting or slice phase, a block
+takes at most 6 x 685 + 3 x 524 + 2 x 524 + 460 + 24 = 7,214 cycles, against
+the required 7,300. The next block's samples are taken into set A during the
+last slice, so under back-to-back load the block period equals this
+processing time. The latency from the last sample of a block to its last
+symbol is then about 7,220 cycles, against the bound of 7,800.
+
+The sequencer copies the configuration (pass count, modulation, feedback
+scales, taps) into a shadow register in the cycle that a block's received
+FFT starts. That cycle is after the previous block's last slice, so a
+register write applies to the next block whose FFT starts after it.
+
+Memories
+--------
+
+=============  ===================  =======  =========================
+instance       macro                words    contents
+=============  ===================  =======  =========================
+``u_ws0..3``   fakeram7_128x64      128x64   workspace sets A and B
+``u_rx``       fakeram_256x64       256x64   Y, two bins a word
+``u_wt``       fakeram_256x128      256x128  F and B, two bins a word
+``u_err``      fakeregfile_128x64   128x64   errors, four symbols a word
+=============  ===================  =======  =========================
+
+Each macro sits behind a wrapper (``ram_128x64``, ``ram_256x64``,
+``ram_256x128``, ``regfile_128x64``) whose macro instance is ``u_ram``. The
+project's own behavioural model of each macro reads synchronously (data one
+cycle after the clock edge that took the address, old data on a write to the
+same address), writes whole words, and keeps ``rd_out`` unchanged while
+``ce_in`` is low. The register file has separate read and write clocks and
+ports, and is always written with a full mask. Every macro has a 218 ps
+access and 50 ps setup and hold in a typical-only view, so the constraints
+derate them by 10%.
+
+Reads go straight from a unit's address register through the bank mux to the
+macro, and the data is taken into a read capture register one cycle later.
+Writes pass through a register in the workspace ports. A unit that asks for a
+read in cycle ``t`` therefore has the data in cycle ``t + 2``, and a write
+asked for in cycle ``t`` reaches the macro in cycle ``t + 1``.
+
+Module boundaries
+-----------------
+
+=============  ==============================================================
+module         role
+=============  ==============================================================
+``ibdfe``      top: ports, clock gates, reset synchronizers, macro wrappers,
+               the ``u_wt`` port mux
+``stream_in``  sample and weight ports, admission, sample words to set A,
+               weight words to ``u_wt``
+``stream_out`` symbol FIFO, two symbols a beat, ``symbols_last``, credit
+``fft_engine`` stage and address sequencing, staging register, write pairing;
+               contains ``fft_butterfly`` and ``twiddle_gen``
+``ws_ports``   logical word requests to the four workspace macros, bank mux,
+               read capture, write register, one-request-per-macro assertion
+``weighting``  bin sequencing, ``u_rx`` and ``u_wt`` access; contains
+               ``weight_lane`` x ``LANES``
+``slicer``     symbol sequencing, ``u_err`` access, credit; contains
+               ``slicer_lane`` x ``LANES``
+``sequencer``  phases, passes, shadow copy, start pulses, gate enables,
+               status
+``apb_regs``   APB slave on ``apb_clk``, four-phase crossing, registers on
+               ``core_clk``
+=============  ==============================================================
+
+Each client of ``ws_ports`` (sample load, transform, weighting, slicer)
+presents up to two reads and two writes a cycle as logical word indices
+(0 to 255) and a set. ``ws_ports`` maps them to banks and addresses and
+returns the read data in request order. The schedule never lets two clients
+reach one macro in a cycle; ``ws_ports`` holds an assertion for it that is
+active in every simulation.
+
+Configuration and flow control
+------------------------------
+
+The registers are listed in the interface specification. Their values live
+in the ``core_clk`` domain. An APB access is forwarded by a four-phase
+request and acknowledge through two-flop synchronizers, with address and
+data held stable while the request is high, and ``apb_pready`` stays low
+until the acknowledge returns.
+
+Admission follows a grant. In an idle engine the grant is with the weights
+port. It passes to the sample port after a cycle in which ``samples_valid``
+is high and ``weights_valid`` is low, provided that a complete weight set is
+loaded and no weight load is under way, and it stays there until the block's
+128th beat. A weight load that has begun keeps the grant until its 512th bin,
+whatever ``weights_valid`` does in between. Weights are accepted only while
+no block is in flight, loaded or partly loaded. Samples are accepted while
+set A is free: in an idle engine, and during a last slice once no next block
+is loaded. ``samples_ready`` and ``weights_ready`` are registered outputs and
+are never high together.
+
+Resets
+------
+
+Each reset is asserted asynchronously, synchronized in its own domain by
+``reset_sync`` (two flops), and used synchronously. While the synchronized
+reset is asserted, every clock-gate enable is forced on, so that the
+synchronous reset reaches flops behind gates that were closed.
+
+The minimum length of ``core_rst_n`` is 16 ``core_clk`` cycles and
+4 ``apb_clk`` cycles, whichever is longer. It covers the synchronizer
+(2 cycles), the gate-enable register and the gate latch (2 cycles), the
+deepest reset pipeline (the symbol FIFO and the slicer pipeline, under 12
+cycles) and the APB side's view of the core reset through its own
+synchronizer (3 ``apb_clk`` cycles). The minimum length of ``apb_rst_n`` is
+4 ``apb_clk`` cycles and 4 ``core_clk`` cycles, which lets the core side see
+the request fall.
+
+A core reset drops the block in flight, any partly loaded block and the
+weight-loaded state. An APB access that meets it completes with
+``apb_pslverr``. After either reset the core side ignores a request that was
+already high until it has seen it low.
+
+Clocking and gating
+-------------------
+
+``core_clk`` enters on the south edge. One level of clock gates (kit ICG
+cells, test enable on ``scan_en``) sits near the root. A gate's enable is
+registered one cycle ahead from unit, lane and pass terms, so no gate drives
+another gate.
+
+==================  ==========================================================
+gate                on while
+==================  ==========================================================
+``u_cg_fft``        a transform phase is running
+``u_cg_wsrd``       any workspace user is active (read capture; also clocks
+                    ``u_ws0..3``)
+``u_cg_wswr``       any workspace writer is active (write register)
+``u_cg_wlane[i]``   weighting phase, lane ``i``
+``u_cg_wfb``        weighting phase of pass 2 or 3 (feedback multipliers)
+``u_cg_slane[i]``   slice phase, lane ``i``
+``u_cg_pred``       slice phase of pass 2 or 3 (noise predictor)
+``u_cg_sin``        sample port may accept, or a block is loading
+``u_cg_win``        weights port may accept, or a load is under way
+``u_cg_sout``       symbol FIFO not empty, or last slice running
+``u_cg_reg``        a register access is in progress
+``u_cg_mem``        weighting, slice or weight load (``u_rx``, ``u_wt``,
+                    ``u_err`` interface and clock pins)
+==================  ==========================================================
+
+Idle macros are stopped by ``ce_in`` (``ren_in``, ``wen_in``), never by a gate
+of their own. Multiplier operand registers hold their value while their unit
+is idle. ``apb_clk`` has its own small tree.
+
+Size and flop budget
+--------------------
+
+The counts are filled in from the first synthesis of the full design.
+
+Scan
+----
+
+Sixteen chains, balanced by flop count, each in one clock domain or with a
+lockup latch where it changes domain. The flops are swapped to scan flops
+after the floorplan and stitched by location after global placement, ordered
+by gate group. In ``shift`` both clocks run at 10 ns and ``scan_en`` makes
+every clock gate transparent. The flow's constraints leave ``scan_en`` free,
+so that shift paths get hold repair, and only the sign-off modes hold it by
+case analysis. Synchronizer and reset synchronizer flops are not scanned.
+
+Floorplan
+---------
+
+The floorplan is derived from the synthesized area in the implementation
+notes. Data flows from west to east: samples and weights enter on the west
+edge, symbols leave on the east edge, and APB, clocks, resets and scan sit on
+the south edge. The macros stand on the north edge.
