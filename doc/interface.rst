@@ -86,8 +86,8 @@ a weight load has begun and                 ``samples_ready`` stays low until
 ``weights_valid`` drops for some cycles     the 512th bin, so no block uses a
                                             partial weight set
 weights offered while a block is in         ``weights_ready`` stays low until
-flight, loaded or partly loaded             the engine is idle with no block
-                                            loaded
+flight, loaded or partly loaded             the block's last symbol beat has
+                                            been taken and no block is loaded
 ``weights_valid`` high during a last        no new block is started; the
 slice                                       weights are taken once the block
                                             has left
@@ -148,7 +148,9 @@ Configuration timing
 The pass count, modulation, feedback scales and taps are copied into a
 shadow in the cycle that a block's received FFT starts, and the block uses
 the shadow throughout. A write that completes before that cycle applies to
-the block. A write that completes after it applies to the next block. For a
+the block. A write that completes after it applies to the next block. The
+received FFT starts within 8 cycles after both the block's last sample beat
+has been taken and the previous block's last slice has ended. For a
 write whose forwarding is under way across that cycle, either outcome is
 allowed; the testbench must accept both. ``BLOCK_COUNT`` counts a block in
 the cycle its last symbol beat is taken.
@@ -176,6 +178,11 @@ APB access during ``core_rst_n``   completes with ``apb_pslverr``
 a request still high when a reset  ignored by the core side until it has
 ends                               been seen low, so no access is repeated
 =================================  ============================================
+
+The APB side sees the end of a core reset through its own two-flop
+synchronizer, so an access that begins within 4 ``apb_clk`` cycles after
+``core_rst_n`` rises may still complete with ``apb_pslverr``. Such a refused
+access changes nothing, and later accesses complete normally.
 
 ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles and at least
 4 ``apb_clk`` cycles. ``apb_rst_n`` must stay low for at least 4 ``apb_clk``

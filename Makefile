@@ -1,0 +1,76 @@
+# ibdfe build: synthesis, floorplan and placement
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 4
+BUILD ?= build/flow
+# RTL=... synthesizes other files than design.json lists (scratch builds)
+RTL ?=
+
+build_dir := $(abspath $(BUILD))
+rtl_files := $(if $(RTL),$(abspath $(RTL)),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+sdc_files := $(wildcard constraints/*.sdc)
+openroad := env BUILD_DIR=$(build_dir) THREADS=$(THREADS) openroad -no_init -no_splash -exit
+
+.PHONY: all synth floorplan place ci-flow FORCE
+all: place
+
+$(build_dir)/logs:
+	mkdir -p $@
+
+# Synthesis (ORFS)
+# DONT_USE_CELLS is the platform's list plus DFFHQx4, which has no scan twin.
+# It must be given on make's command line, where it overrides the platform.
+dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+orfs_dir := $(build_dir)/orfs
+orfs_results := $(orfs_dir)/results/asap7/ibdfe/base
+orfs := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(orfs_dir) 'DONT_USE_CELLS=$(dont_use)' NUM_CORES=$(THREADS) \
+  $(if $(RTL),'VERILOG_FILES=$(rtl_files)')
+
+synth: $(build_dir)/synth.v
+
+$(build_dir)/synth.inputs: FORCE | $(build_dir)/logs
+	@if [ -z "$(rtl_files)" ]; then echo "synth: no RTL (design.json missing, and no RTL=...)"; exit 1; fi
+	@echo '$(dont_use)' | flow/stamp.sh $@ flow/config.mk flow/list_synchronizers.tcl $(rtl_files) $(if $(RTL),,design.json)
+
+$(build_dir)/synth.v: $(build_dir)/synth.inputs
+	$(orfs) clean_synth > /dev/null
+	$(orfs) $(orfs_results)/1_2_yosys.v 2>&1 | tee $(build_dir)/logs/synth.log > /dev/null
+	cp $(orfs_results)/synchronizers.txt $(build_dir)/synchronizers.txt
+	cp $(orfs_dir)/reports/asap7/ibdfe/base/synth_stat.txt $(build_dir)/synth_stat.txt
+	cp $(orfs_results)/1_2_yosys.v $@
+	@grep -E 'Chip area|cells$$' $(build_dir)/synth_stat.txt | head -3
+
+# Our own OpenROAD stages, each from the previous database to its own
+# stage(NAME, previous output, scripts)
+define stage
+$(build_dir)/$(1).inputs: $(2) FORCE | $(build_dir)/logs
+	@echo '$(THREADS)' | flow/stamp.sh $$@ $(2) $(3) flow/kit.tcl $(sdc_files)
+
+$(build_dir)/$(1).odb: $(build_dir)/$(1).inputs
+	$(openroad) flow/$(1).tcl 2>&1 | tee $(build_dir)/logs/$(1).log | grep -E '^(Error|\[ERROR|Scan|Cells|Wrote|worst|tns|Design area)' || true
+	@test -f $$@ -a $$@ -nt $$< || { tail -n 20 $(build_dir)/logs/$(1).log; echo "$(1): no database written"; exit 1; }
+endef
+
+$(eval $(call stage,floorplan,$(build_dir)/synth.v $(build_dir)/synchronizers.txt,flow/floorplan.tcl flow/pins.tcl))
+$(eval $(call stage,scan_swap,$(build_dir)/floorplan.odb $(build_dir)/synchronizers.txt,flow/scan_swap.tcl))
+$(eval $(call stage,pdn,$(build_dir)/scan_swap.odb,flow/pdn.tcl))
+$(eval $(call stage,place,$(build_dir)/pdn.odb,flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl))
+
+floorplan: $(build_dir)/pdn.odb
+place: $(build_dir)/place.odb
+
+# CI: the flow through placement, held to the constraints and the floorplan
+# OpenSTA passes no clock edge through a clock gate whose test input is held
+# at 1, so the gated registers of shift look unclocked to it: the shift mode is
+# held to its constraints by sign-off's early run instead.
+ci-flow: $(build_dir)/place.odb
+	for mode in func flow; do SIGNOFF_MODE=$$mode $(openroad) scripts/flow/check_constrained.tcl; done
+	for mode in func shift flow; do SIGNOFF_MODE=$$mode $(openroad) scripts/flow/check_sdc.tcl; done
+	$(openroad) scripts/flow/check_macros.tcl
+	$(openroad) scripts/flow/check_supply.tcl
+	$(openroad) scripts/flow/check_floorplan.tcl

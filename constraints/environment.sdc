@@ -1,0 +1,15 @@
+# Drivers, loads and derates
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so their delays take 10% instead
+set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64 */fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells

@@ -1,0 +1,241 @@
+Verification
+============
+
+The top-level testbench, ``ibdfe_tb``, stands in for everything around one
+engine: the front end on the sample port, the channel estimator on the
+weight port, the demapper on the symbol port and a register master on APB.
+It was written from the interface specification and the specification
+alone, by someone other than the RTL's author, so that where the design and
+the documents part, the bench follows the documents. Every symbol beat is
+compared with the reference model's vectors, bit for bit, and a monitor
+holds every port to the interface's rules in every run.
+
+Testbench
+---------
+
+The bench is plain SystemVerilog for Verilator (``--binary --timing``). It
+instantiates the engine once as ``dut``, with no parameter override, and
+reads nothing inside it.
+
+=================================  ===========================================
+file                               content
+=================================  ===========================================
+``tests/tb/ibdfe_tb.sv``           clocks and resets, the three stream
+                                   sources and sinks, the APB master, the
+                                   register mirror and the twelve tests
+``tests/tb/ibdfe_tb_monitor.sv``   port protocol and admission checks
+``tests/tb/runs.txt``              the runs, one plusargs line each
+``tests/tb/run_bench.sh``          builds under ``build/bench`` and runs
+                                   every line of ``runs.txt``
+=================================  ===========================================
+
+The sample source sends whole blocks of 128 beats, the weight source whole
+loads of 512 bins, each optionally with random gaps after the first beat.
+Both hold valid and data until the transfer and drive random data while
+valid is low. The symbol sink drives ``symbols_ready`` high, at random, or
+low for a set time. When a block's first sample is taken, the sink queues
+the block's expected symbols, since blocks leave in the order of their first
+sample. A block is checked against ``symbols.hex`` of its case, and the bench
+also checks that the weight set loaded at its first sample is the one its
+vectors were made with.
+
+Each run takes ``+test=NAME``, an optional ``+seed=N`` for ``$urandom``
+(default 1) and an optional ``+apb_ns=P`` for the ``apb_clk`` period
+(default 10 ns). The ``core_clk`` period comes from ``+period_ns``, which
+sign-off appends to every run. A run ends with ``BENCH PASS`` or
+``BENCH FAIL``, after a line that gives its length in core cycles.
+
+Vectors
+-------
+
+The reference model writes one folder per case under ``tests/cases``:
+``samples.hex`` (128 beats a block), ``weights.hex`` (512 bins a set),
+``blocks.hex`` (eight words a block: pass count, modulation, the two
+feedback scales, taps, weight set and two spare words) and ``symbols.hex``
+(224 beats a block). The ``race`` case adds ``blocks_alt.hex`` and
+``symbols_alt.hex``, which hold a second configuration of its block 1 (two
+passes instead of three) and the symbols it gives.
+
+==============  ======  ====================================================
+case            blocks  content
+==============  ======  ====================================================
+``workload``    4       QPSK, three passes, one weight set
+``onepass``     3       QPSK, one pass
+``mixed``       6       every modulation, one to three passes, two weight
+                        sets (blocks 0 to 2 use set 0, blocks 3 to 5 set 1)
+``impulse``     2       block 0 has impulses at samples 1 and 129
+``extreme``     2       16-QAM, three passes, saturation in every stage
+``race``        2       block 1 with two configurations
+==============  ======  ====================================================
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56 8 18
+
+   * - run
+     - what it does
+     - review
+     - interface rules
+   * - ``test=workload``
+     - Four three-pass blocks back to back, with the next block offered from
+       the first cycle it can be taken. ``samples_ready`` must stay high
+       through every 128-beat load.
+     - R1, R4
+     - Blocks, weights and symbols; Admission
+   * - ``test=rotation``
+     - The same blocks, one every 8,650 cycles.
+     -
+     - Blocks, weights and symbols
+   * - ``test=onepass``
+     - One-pass blocks, one every 8,650 cycles.
+     -
+     - Blocks, weights and symbols
+   * - ``test=idle``
+     - Weights loaded, then 20,000 cycles with no block. ``weights_ready``
+       must stay high, and ``samples_ready`` and ``symbols_valid`` low.
+     -
+     - Admission
+   * - ``test=mixed``
+     - The ``mixed`` case with all five registers written before each block,
+       gaps on both input ports and random ``symbols_ready`` stalls. The
+       second weight set is offered with gaps while the next block waits.
+     - R2, S1
+     - Admission; Registers
+   * - ``test=apb``
+     - Reset values, writes and reads of every register, refused writes (out
+       of range, read only, unmapped) that change nothing, STATUS in a weight
+       load and through two blocks, BLOCK_COUNT while blocks leave, and
+       CONTROL. ``apb_clk`` runs at 13.3 ns.
+     - R5
+     - Registers
+   * - ``test=admission``
+     - Samples 300 cycles ahead of the first weights, samples and weights in
+       the same idle cycle, samples alone for exactly one cycle before
+       weights, weights offered in the last pass of a back-to-back pair, and
+       samples ahead of weights again after a core reset.
+     - R2
+     - Admission
+   * - ``test=config``
+     - Register scrambling in every phase of a block, the next block's
+       configuration written as its first sample is taken, and eight blocks
+       whose pass count write is swept across the sample that starts their
+       received FFT.
+     - R5
+     - Configuration timing
+   * - ``test=core_reset``
+     - Minimum-length core resets in a weight load, in a block load, in a
+       block's processing during an APB access, and with the symbol FIFO
+       full. Then a longer reset with a write inside it, and a reset swept in
+       4-cycle steps over an APB write, after which the register must hold
+       its reset value. Then recovery.
+     - R3, S3
+     - Resets
+   * - ``test=apb_reset``
+     - ``apb_rst_n`` at its minimum length, swept in core-cycle steps over
+       six ``apb_clk`` cycles from the start of an access, while one-pass
+       blocks run. ``apb_clk`` runs at 7.7 ns.
+     -
+     - Resets
+   * - ``test=both_resets``
+     - Both resets together at random points of the traffic, four times, then
+       recovery.
+     -
+     - Resets
+   * - ``test=extreme``
+     - The ``extreme`` and ``impulse`` cases with gaps and stalls on every
+       port.
+     - R1
+     - Blocks, weights and symbols
+
+Every run but ``test=idle`` checks every symbol beat of every block that
+leaves the engine. Blocks dropped by a core reset are not expected, and the
+demapper's partial block is discarded.
+
+Checks in every run
+-------------------
+
+The monitor samples the ports at each rising edge of ``core_clk`` from the
+end of the first core reset on.
+
+* ``samples_ready`` and ``weights_ready`` are never high together.
+* ``samples_ready`` is low until a complete weight load after
+  ``core_rst_n``, and low from the first to the 512th bin of every load.
+* ``weights_ready`` is low while any block is partly loaded, loaded or in
+  flight, that is from its first sample until its last symbol beat has been
+  taken.
+* ``samples_ready`` is low while a complete next block waits in set A.
+* No block's first sample is taken while a block is in the engine and
+  ``weights_valid`` was high in the cycle before.
+* ``symbols_valid``, ``symbols_last`` and ``symbols_data`` are held until
+  the transfer, ``symbols_valid`` is low with no block in the engine, and
+  ``symbols_last`` is high on beat 223 and on no other.
+* ``samples_ready``, ``weights_ready`` and ``symbols_valid`` are low at
+  every edge while ``core_rst_n`` is low, and ``weights_ready`` is high
+  within four cycles after ``core_rst_n`` rises.
+* ``apb_pready`` is low in ``apb_rst_n`` (from its fourth edge on) and rises
+  no earlier than the third cycle of the access phase, except near a core
+  reset. No stream output is unknown after reset.
+
+The watchdog ends a run that passes its cycle budget, that moves no beat
+for 20,000 cycles with work outstanding, or that has a block in the engine
+and no ``symbols_last`` for 30,000 cycles. The engine's own assertions (one
+request per macro, idle multiplier operands) also fail a run.
+
+Figures
+-------
+
+=====================  ==================  ===================================
+figure                 run                 meaning
+=====================  ==================  ===================================
+``block_cycles``       ``test=workload``   largest gap in cycles between
+                                           successive ``symbols_last`` beats
+``latency_cycles``     ``test=rotation``   largest gap in cycles from a
+                                           block's last sample beat to its
+                                           last symbol beat
+``window_from_ns``,    ``test=workload``,  the window of steady activity for
+``window_to_ns``       ``test=onepass``,   power: the first to the last
+                       ``test=idle``       ``symbols_last`` in the workload,
+                                           three 8,650-cycle slots in the
+                                           one-pass run, 20,000 idle cycles
+=====================  ==================  ===================================
+
+Timing assumptions of the bench
+-------------------------------
+
+The ports do not show when a received FFT starts, so the bench takes it to
+have started 64 cycles after both the block's last sample and the previous
+block's last symbol. A configuration write for the next block is issued
+only after that point and before the next block is offered, so its outcome
+is certain. In ``test=config``, the block's last sample is held back and
+released at a swept offset from the start of a ``PASSES`` write. A write
+that completed before the last sample must apply to the block, one that
+began more than 64 cycles after it must not, and for every other offset
+either configuration is accepted, as the interface allows.
+
+The interface gives the outcome of an APB access in the first cycle after
+``apb_rst_n`` (it completes normally) but not after ``core_rst_n``. The bench
+accepts either outcome there, as long as it is consistent: a refused write
+leaves the register at its reset value, and a completed one changes it.
+
+Running
+-------
+
+``tests/tb/run_bench.sh`` builds the bench from the RTL listed in
+``design.json`` with the macro models and the clock gate model, runs every
+line of ``runs.txt`` with the period of the first clock in ``design.json``,
+prints one line per run (result, seconds, cycles, figures) and exits
+non-zero if a run fails. The logs are kept in ``build/bench/logs``.
+
+What the bench does not cover
+-----------------------------
+
+* ``scan_en`` is held at 0, and ``scan_out`` is not checked. The scan shift
+  simulation covers the chains.
+* Outputs are checked only where the interface defines them: symbol data
+  while valid, read data and ``apb_pslverr`` with ``apb_pready``.
+* Verilator has two states, so the unknown-value checks only act in a
+  four-state or gate-level simulation.
+* ``LANES = 2`` is not built, since the bench does not override parameters.

@@ -1,0 +1,51 @@
+# Placement: timing-driven global placement, scan stitching, repair, legalization
+source [file dirname [info script]]/kit.tcl
+
+load_stage pdn
+read_constraints
+wire_parasitics
+apply_dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Global placement
+# Synthesis buffers go first, the resizer places its own. A first pass without
+# the pins places the logic, the pins then follow the logic along their edges,
+# and a timing-driven pass places everything again.
+remove_buffers
+set placement_density 0.60
+global_placement -skip_io -density $placement_density
+set pin_options {}
+source [file dirname [info script]]/pins.tcl
+global_placement -timing_driven -density $placement_density
+write_stage global_place
+
+# Scan chains
+source [file dirname [info script]]/scan_stitch.tcl
+write_stage stitched
+
+# Electrical repair and legalization
+# Port buffers come after stitching, which connects the scan ports.
+buffer_ports
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Placed timing with placement parasitics
+estimate_parasitics -placement
+set report_file $build_dir/place_timing.rpt
+foreach corner {ss ff} {
+  puts [format "Placed timing at %s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner ss -group_path_count 5 -format end > $report_file
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $report_file
+report_checks -path_delay min -corner ff -digits 1 >> $report_file
+report_design_area
+puts "Timing paths in $report_file"
+
+write_stage place

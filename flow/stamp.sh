@@ -1,0 +1,18 @@
+#!/bin/bash
+# Usage: stamp.sh STAMP FILE... (settings on stdin)
+# Rewrites STAMP only when the content hash of its inputs changes, so that make
+# redoes a stage on changed content and never on a newer timestamp alone.
+set -eo pipefail
+stamp=$1
+shift
+fresh=$(mktemp "$stamp.XXXXXX")
+{
+  sha256sum -- "$@"
+  echo "settings $(sha256sum | cut -d' ' -f1)"
+} > "$fresh"
+if [ -f "$stamp" ] && cmp -s "$fresh" "$stamp"; then
+  rm -f "$fresh"
+else
+  chmod 644 "$fresh"
+  mv -f "$fresh" "$stamp"
+fi
