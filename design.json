@@ -25,25 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "apb_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ibdfe_tb",
-    "files": ["tests/tb/ibdfe_tb_monitor.sv", "tests/tb/ibdfe_tb.sv"],
+    "files": [
+      "tests/tb/ibdfe_tb_monitor.sv",
+      "tests/tb/ibdfe_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=rotation",
+      "+test=onepass",
+      "+test=idle",
+      "+test=mixed +seed=3",
+      "+test=apb +apb_ns=13.3",
+      "+test=admission",
+      "+test=config +seed=5",
+      "+test=core_reset",
+      "+test=apb_reset +apb_ns=7.7",
+      "+test=both_resets +seed=11",
+      "+test=extreme +seed=7"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ibdfe_model.py",
-  "macros": ["fakeram7_128x64", "fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/ibdfe.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ibdfe.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

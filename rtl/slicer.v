@@ -60,13 +60,10 @@ module slicer #(
   end
 
   // Symbol credit
+  // A symbol counts as in flight from its issue until the cycle after it is
+  // handed over, so the check stays safe if fifo_free lags the FIFO count by
+  // one cycle.
   reg sym_valid_q;
-  reg sym_last_q;
-  reg [LANES*32-1:0] sym_data_q;
-
-  // A symbol is counted in flight from its issue until the cycle after it
-  // was handed over, so the check stays safe if fifo_free lags the FIFO
-  // count by one cycle.
   reg [6:0] in_flight;
   reg handed;
   wire [7:0] credit_need = {1'b0, in_flight} + {1'b0, STEP[6:0]};
@@ -345,6 +342,9 @@ module slicer #(
   assign err_wdata = err_wdata_q;
 
   // Symbols to stream_out
+  reg sym_last_q;
+  reg [LANES*32-1:0] sym_data_q;
+
   always @(posedge clk_ctl) begin
     if (rst) begin
       sym_valid_q <= 1'b0;

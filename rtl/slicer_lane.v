@@ -83,7 +83,7 @@ module slicer_lane (
   // The registers after the operands load every cycle, which costs no
   // toggles while the operands hold.
 
-  // Stage 1: z' = sat16(z << 6), predictor products
+  // Stage 1: z' = sat16(z << 6), predictor partial products
   wire z_over_i = z_i[15:9] != {7{z_i[15]}};
   wire z_over_q = z_q[15:9] != {7{z_q[15]}};
   wire [15:0] z_limit_i = z_i[15] ? 16'h8000 : 16'h7fff;
@@ -108,30 +108,55 @@ module slicer_lane (
     zs4_q <= zs3_q;
   end
 
-  reg signed [23:0] p1_i;
-  reg signed [23:0] p1_q;
-  reg signed [23:0] p2_i;
-  reg signed [23:0] p2_q;
+  // Predictor products are formed as nibble partial products, with
+  // c*e = (c*e_high << 4) + c*e_low and e_low taken as unsigned, and the
+  // next stage adds all four together.
+  wire signed [4:0] e1_i_low = {1'b0, e1_i[3:0]};
+  wire signed [4:0] e1_q_low = {1'b0, e1_q[3:0]};
+  wire signed [4:0] e2_i_low = {1'b0, e2_i[3:0]};
+  wire signed [4:0] e2_q_low = {1'b0, e2_q[3:0]};
+  wire signed [3:0] e1_i_high = e1_i[7:4];
+  wire signed [3:0] e1_q_high = e1_q[7:4];
+  wire signed [3:0] e2_i_high = e2_i[7:4];
+  wire signed [3:0] e2_q_high = e2_q[7:4];
+  reg signed [20:0] p1_i_low;
+  reg signed [19:0] p1_i_high;
+  reg signed [20:0] p1_q_low;
+  reg signed [19:0] p1_q_high;
+  reg signed [20:0] p2_i_low;
+  reg signed [19:0] p2_i_high;
+  reg signed [20:0] p2_q_low;
+  reg signed [19:0] p2_q_high;
 
   always @(posedge clk_pred) begin
-    p1_i <= tap1 * e1_i;
-    p1_q <= tap1 * e1_q;
-    p2_i <= tap2 * e2_i;
-    p2_q <= tap2 * e2_q;
+    p1_i_low <= tap1 * e1_i_low;
+    p1_i_high <= tap1 * e1_i_high;
+    p1_q_low <= tap1 * e1_q_low;
+    p1_q_high <= tap1 * e1_q_high;
+    p2_i_low <= tap2 * e2_i_low;
+    p2_i_high <= tap2 * e2_i_high;
+    p2_q_low <= tap2 * e2_q_low;
+    p2_q_high <= tap2 * e2_q_high;
   end
 
-  // Stage 2: c1*e[n-1] + c2*e[n-2]
-  reg signed [24:0] sum_i;
-  reg signed [24:0] sum_q;
+  // Stage 2: c1*e[n-1] + c2*e[n-2] + 127
+  // With v = x + 127, rnd(x, 8) = (v + (v >= 0)) >> 8, which holds for every
+  // x and lets the offset be added here.
+  wire signed [23:0] p1_i_shifted = {p1_i_high, 4'd0};
+  wire signed [23:0] p1_q_shifted = {p1_q_high, 4'd0};
+  wire signed [23:0] p2_i_shifted = {p2_i_high, 4'd0};
+  wire signed [23:0] p2_q_shifted = {p2_q_high, 4'd0};
+  reg signed [25:0] sum_i;
+  reg signed [25:0] sum_q;
 
   always @(posedge clk_pred) begin
-    sum_i <= p1_i + p2_i;
-    sum_q <= p1_q + p2_q;
+    sum_i <= p1_i_shifted + p1_i_low + p2_i_shifted + p2_i_low + 26'sd127;
+    sum_q <= p1_q_shifted + p1_q_low + p2_q_shifted + p2_q_low + 26'sd127;
   end
 
-  // Stage 3: q = rnd(sum, 8)
-  wire signed [25:0] sum_round_i = {sum_i[24], sum_i} + 26'sd127 + {25'd0, ~sum_i[24]};
-  wire signed [25:0] sum_round_q = {sum_q[24], sum_q} + 26'sd127 + {25'd0, ~sum_q[24]};
+  // Stage 3: q = rnd(c1*e[n-1] + c2*e[n-2], 8)
+  wire signed [25:0] sum_round_i = sum_i + {25'd0, ~sum_i[25]};
+  wire signed [25:0] sum_round_q = sum_q + {25'd0, ~sum_q[25]};
   reg signed [16:0] q_i;
   reg signed [16:0] q_q;
 
@@ -153,8 +178,6 @@ module slicer_lane (
   wire [15:0] u_limit_q = u_full_q[17] ? 16'h8000 : 16'h7fff;
   reg signed [15:0] u4_i;
   reg signed [15:0] u4_q;
-  reg signed [15:0] u5_i;
-  reg signed [15:0] u5_q;
 
   always @(posedge clk) begin
     u4_i <= u_over_i ? u_limit_i : u_full_i[15:0];
@@ -196,6 +219,8 @@ module slicer_lane (
     endcase
   end
 
+  reg signed [15:0] u5_i;
+  reg signed [15:0] u5_q;
   reg signed [15:0] d_i;
   reg signed [15:0] d_q;
   reg signed [16:0] diff_i;

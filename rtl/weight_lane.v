@@ -1,8 +1,9 @@
 // One weighting lane computes Z = sat16(rnd(F*Y - Bs*D, 11)), with
 // Bs = sat16(rnd(s*B, 14)), for one bin a cycle. The feedforward path runs on
 // the lane clock and the feedback path on clk_fb, which is stopped in pass 1.
-// There are seven register stages, and Z leaves combinationally from the last
-// one for the caller to register.
+// Every multiplier forms two half products in one stage, and the stage after
+// it adds them together with the sum that follows the product anyway. There
+// are seven register stages, and Z leaves combinationally from the last one.
 module weight_lane (
   input clk,
   input clk_fb,
@@ -61,50 +62,94 @@ module weight_lane (
     end
   end
 
-  // Both complex products take three multipliers, with the imaginary part
-  // formed as (a_i + a_q)(b_i + b_q) - a_i b_i - a_q b_q. The registers
-  // after the operands load every cycle, which costs no toggles while the
-  // operands hold.
+  // The registers after the operands load every cycle, which costs no
+  // toggles while the operands hold.
 
-  // Stage 1: F*Y partial products, s*B
-  reg signed [31:0] fy_ii;
-  reg signed [31:0] fy_qq;
+  // Stage 1: F*Y half products, s*B half products
+  // A half product takes the low byte of one operand as unsigned and the
+  // high byte as signed, so that x*y = (x*y_high << 8) + x*y_low.
+  wire signed [8:0] y_i_low = {1'b0, y_i[7:0]};
+  wire signed [8:0] y_q_low = {1'b0, y_q[7:0]};
+  wire signed [7:0] y_i_high = y_i[15:8];
+  wire signed [7:0] y_q_high = y_q[15:8];
+  reg signed [24:0] fy_ii_low;
+  reg signed [23:0] fy_ii_high;
+  reg signed [24:0] fy_qq_low;
+  reg signed [23:0] fy_qq_high;
   reg signed [16:0] f_sum;
   reg signed [16:0] y_sum;
 
   always @(posedge clk) begin
-    fy_ii <= f_i * y_i;
-    fy_qq <= f_q * y_q;
+    fy_ii_low <= f_i * y_i_low;
+    fy_ii_high <= f_i * y_i_high;
+    fy_qq_low <= f_q * y_q_low;
+    fy_qq_high <= f_q * y_q_high;
     f_sum <= f_i + f_q;
     y_sum <= y_i + y_q;
   end
 
-  wire signed [16:0] scale_signed = {1'b0, scale};
-  reg signed [32:0] sb_i;
-  reg signed [32:0] sb_q;
+  wire signed [8:0] scale_low = {1'b0, scale[7:0]};
+  wire signed [8:0] scale_high = {1'b0, scale[15:8]};
+  reg signed [24:0] sb_i_low;
+  reg signed [24:0] sb_i_high;
+  reg signed [24:0] sb_q_low;
+  reg signed [24:0] sb_q_high;
   reg [31:0] d_stage1;
 
   always @(posedge clk_fb) begin
-    sb_i <= scale_signed * b_i;
-    sb_q <= scale_signed * b_q;
+    sb_i_low <= b_i * scale_low;
+    sb_i_high <= b_i * scale_high;
+    sb_q_low <= b_q * scale_low;
+    sb_q_high <= b_q * scale_high;
     d_stage1 <= d_stage0;
   end
 
-  // Stage 2: (f_i + f_q)(y_i + y_q), Bs = sat16(rnd(s*B, 14))
-  // The sum product is kept to 33 bits, which is exact because the
-  // imaginary part of A fits in 33 bits.
-  reg signed [31:0] fy_ii_stage2;
-  reg signed [31:0] fy_qq_stage2;
-  reg signed [32:0] fy_ss;
+  // Stage 2: F*Y products, (f_i + f_q)(y_i + y_q) half products,
+  // s*B + 8191 for the rounding of Bs
+  wire signed [8:0] y_sum_low = {1'b0, y_sum[7:0]};
+  wire signed [8:0] y_sum_high = y_sum[16:8];
+  wire signed [31:0] fy_ii_shifted = {fy_ii_high, 8'd0};
+  wire signed [31:0] fy_qq_shifted = {fy_qq_high, 8'd0};
+  reg signed [31:0] fy_ii;
+  reg signed [31:0] fy_qq;
+  reg signed [25:0] fy_ss_low;
+  reg signed [25:0] fy_ss_high;
 
   always @(posedge clk) begin
-    fy_ii_stage2 <= fy_ii;
-    fy_qq_stage2 <= fy_qq;
-    fy_ss <= f_sum * y_sum;
+    fy_ii <= fy_ii_shifted + fy_ii_low;
+    fy_qq <= fy_qq_shifted + fy_qq_low;
+    fy_ss_low <= f_sum * y_sum_low;
+    fy_ss_high <= f_sum * y_sum_high;
   end
 
-  wire signed [33:0] sb_round_i = {sb_i[32], sb_i} + 34'sd8191 + {33'd0, ~sb_i[32]};
-  wire signed [33:0] sb_round_q = {sb_q[32], sb_q} + 34'sd8191 + {33'd0, ~sb_q[32]};
+  wire signed [32:0] sb_i_shifted = {sb_i_high, 8'd0};
+  wire signed [32:0] sb_q_shifted = {sb_q_high, 8'd0};
+  reg signed [33:0] sb_offset_i;
+  reg signed [33:0] sb_offset_q;
+  reg [31:0] d_stage2;
+
+  always @(posedge clk_fb) begin
+    sb_offset_i <= sb_i_shifted + sb_i_low + 34'sd8191;
+    sb_offset_q <= sb_q_shifted + sb_q_low + 34'sd8191;
+    d_stage2 <= d_stage1;
+  end
+
+  // Stage 3: A = F*Y, Bs = sat16(rnd(s*B, 14))
+  // The imaginary part of A is (f_i + f_q)(y_i + y_q) - f_i y_i - f_q y_q,
+  // worked out modulo 2^33, which is exact because the result fits.
+  // With v = x + 8191, rnd(x, 14) = (v + (v >= 0)) >> 14, which holds for
+  // every x and lets the offset be added a stage early.
+  wire signed [32:0] fy_ss_shifted = {fy_ss_high[24:0], 8'd0};
+  reg signed [32:0] a_i;
+  reg signed [32:0] a_q;
+
+  always @(posedge clk) begin
+    a_i <= fy_ii - fy_qq;
+    a_q <= fy_ss_shifted + fy_ss_low - fy_ii - fy_qq;
+  end
+
+  wire signed [33:0] sb_round_i = sb_offset_i + {33'd0, ~sb_offset_i[33]};
+  wire signed [33:0] sb_round_q = sb_offset_q + {33'd0, ~sb_offset_q[33]};
   wire signed [19:0] sb_shift_i = sb_round_i[33:14];
   wire signed [19:0] sb_shift_q = sb_round_q[33:14];
   wire sb_over_i = sb_shift_i[19:15] != {5{sb_shift_i[19]}};
@@ -118,36 +163,15 @@ module weight_lane (
   reg signed [15:0] d_q;
 
   always @(posedge clk_fb) begin
-    if (feedback[1]) begin
+    if (feedback[2]) begin
       bs_i <= sb_over_i ? sb_limit_i : sb_shift_i[15:0];
       bs_q <= sb_over_q ? sb_limit_q : sb_shift_q[15:0];
-      d_i <= d_stage1[15:0];
-      d_q <= d_stage1[31:16];
+      d_i <= d_stage2[15:0];
+      d_q <= d_stage2[31:16];
     end
   end
 
-  // Stage 3: A = F*Y, Bs*D partial products
-  reg signed [32:0] a_i;
-  reg signed [32:0] a_q;
-
-  always @(posedge clk) begin
-    a_i <= fy_ii_stage2 - fy_qq_stage2;
-    a_q <= fy_ss - fy_ii_stage2 - fy_qq_stage2;
-  end
-
-  reg signed [31:0] bd_ii;
-  reg signed [31:0] bd_qq;
-  reg signed [16:0] bs_sum;
-  reg signed [16:0] d_sum;
-
-  always @(posedge clk_fb) begin
-    bd_ii <= bs_i * d_i;
-    bd_qq <= bs_q * d_q;
-    bs_sum <= bs_i + bs_q;
-    d_sum <= d_i + d_q;
-  end
-
-  // Stage 4: (bs_i + bs_q)(d_i + d_q)
+  // Stage 4: Bs*D half products
   reg signed [32:0] a_stage4_i;
   reg signed [32:0] a_stage4_q;
 
@@ -156,14 +180,28 @@ module weight_lane (
     a_stage4_q <= a_q;
   end
 
-  reg signed [31:0] bd_ii_stage4;
-  reg signed [31:0] bd_qq_stage4;
-  reg signed [32:0] bd_ss;
+  wire signed [8:0] d_i_low = {1'b0, d_i[7:0]};
+  wire signed [8:0] d_q_low = {1'b0, d_q[7:0]};
+  wire signed [7:0] d_i_high = d_i[15:8];
+  wire signed [7:0] d_q_high = d_q[15:8];
+  reg signed [24:0] bd_ii_low;
+  reg signed [23:0] bd_ii_high;
+  reg signed [24:0] bd_qq_low;
+  reg signed [23:0] bd_qq_high;
+  reg signed [24:0] bd_iq_low;
+  reg signed [23:0] bd_iq_high;
+  reg signed [24:0] bd_qi_low;
+  reg signed [23:0] bd_qi_high;
 
   always @(posedge clk_fb) begin
-    bd_ii_stage4 <= bd_ii;
-    bd_qq_stage4 <= bd_qq;
-    bd_ss <= bs_sum * d_sum;
+    bd_ii_low <= bs_i * d_i_low;
+    bd_ii_high <= bs_i * d_i_high;
+    bd_qq_low <= bs_q * d_q_low;
+    bd_qq_high <= bs_q * d_q_high;
+    bd_iq_low <= bs_i * d_q_low;
+    bd_iq_high <= bs_i * d_q_high;
+    bd_qi_low <= bs_q * d_i_low;
+    bd_qi_high <= bs_q * d_i_high;
   end
 
   // Stage 5: C = Bs*D
@@ -175,12 +213,16 @@ module weight_lane (
     a_stage5_q <= a_stage4_q;
   end
 
+  wire signed [31:0] bd_ii_shifted = {bd_ii_high, 8'd0};
+  wire signed [31:0] bd_qq_shifted = {bd_qq_high, 8'd0};
+  wire signed [31:0] bd_iq_shifted = {bd_iq_high, 8'd0};
+  wire signed [31:0] bd_qi_shifted = {bd_qi_high, 8'd0};
   reg signed [32:0] c_i;
   reg signed [32:0] c_q;
 
   always @(posedge clk_fb) begin
-    c_i <= bd_ii_stage4 - bd_qq_stage4;
-    c_q <= bd_ss - bd_ii_stage4 - bd_qq_stage4;
+    c_i <= bd_ii_shifted + bd_ii_low - bd_qq_shifted - bd_qq_low;
+    c_q <= bd_iq_shifted + bd_iq_low + bd_qi_shifted + bd_qi_low;
   end
 
   // Stage 6: A - C
@@ -217,7 +259,6 @@ module weight_lane (
   reg [33:0] fy_sum_before;
   reg [47:0] sb_before;
   reg [63:0] bd_before;
-  reg [33:0] bd_sum_before;
 
   always @(posedge clk) begin
     fy_before <= {f_i, f_q, y_i, y_q};
@@ -235,18 +276,13 @@ module weight_lane (
   always @(posedge clk_fb) begin
     sb_before <= {scale, b_i, b_q};
     bd_before <= {bs_i, bs_q, d_i, d_q};
-    bd_sum_before <= {bs_sum, d_sum};
     if (!rst && !feedback[0]) begin
       assert ({scale, b_i, b_q} == sb_before)
         else $error("weight_lane: s or B operand changed without valid data");
     end
-    if (!rst && !feedback[2]) begin
+    if (!rst && !feedback[3]) begin
       assert ({bs_i, bs_q, d_i, d_q} == bd_before)
         else $error("weight_lane: Bs or D operand changed without valid data");
-    end
-    if (!rst && !feedback[3]) begin
-      assert ({bs_sum, d_sum} == bd_sum_before)
-        else $error("weight_lane: Bs or D sum changed without valid data");
     end
   end
 
