@@ -153,14 +153,14 @@ end
 assign direct_out = direct_late;
 
 // products
-reg signed [23:0] high_rc [0:2];
-reg signed [23:0] high_id [0:2];
-reg signed [23:0] high_rd [0:2];
-reg signed [23:0] high_ic [0:2];
-reg signed [23:0] low_rc [0:2];
-reg signed [23:0] low_id [0:2];
-reg signed [23:0] low_rd [0:2];
-reg signed [23:0] low_ic [0:2];
+reg signed [23:0] high_re_c [0:2];
+reg signed [23:0] high_im_d [0:2];
+reg signed [23:0] high_re_d [0:2];
+reg signed [23:0] high_im_c [0:2];
+reg signed [23:0] low_re_c [0:2];
+reg signed [23:0] low_im_d [0:2];
+reg signed [23:0] low_re_d [0:2];
+reg signed [23:0] low_im_c [0:2];
 reg signed [30:0] product_re [0:2];
 reg signed [30:0] product_im [0:2];
 
@@ -179,24 +179,24 @@ generate
 
     always @(posedge clk) begin
       if (load_half) begin
-        high_rc[k] <= a_re * c_high;
-        high_id[k] <= a_im * d_high;
-        high_rd[k] <= a_re * d_high;
-        high_ic[k] <= a_im * c_high;
-        low_rc[k] <= a_re * c_low;
-        low_id[k] <= a_im * d_low;
-        low_rd[k] <= a_re * d_low;
-        low_ic[k] <= a_im * c_low;
+        high_re_c[k] <= a_re * c_high;
+        high_im_d[k] <= a_im * d_high;
+        high_re_d[k] <= a_re * d_high;
+        high_im_c[k] <= a_im * c_high;
+        low_re_c[k] <= a_re * c_low;
+        low_im_d[k] <= a_im * d_low;
+        low_re_d[k] <= a_re * d_low;
+        low_im_c[k] <= a_im * c_low;
       end
     end
 
-    wire signed [30:0] high_re = high_rc[k] - high_id[k];
-    wire signed [30:0] high_im = high_rd[k] + high_ic[k];
+    wire signed [30:0] high_re = high_re_c[k] - high_im_d[k];
+    wire signed [30:0] high_im = high_re_d[k] + high_im_c[k];
 
     always @(posedge clk) begin
       if (load_product) begin
-        product_re[k] <= (high_re <<< 7) + low_rc[k] - low_id[k];
-        product_im[k] <= (high_im <<< 7) + low_rd[k] + low_ic[k];
+        product_re[k] <= (high_re <<< 7) + low_re_c[k] - low_im_d[k];
+        product_im[k] <= (high_im <<< 7) + low_re_d[k] + low_im_c[k];
       end
     end
 

@@ -87,6 +87,15 @@ always @(posedge clk) begin
   end
 end
 
+// The direction is taken at start, so that its wide fan-out starts at a
+// local register rather than at the sequencer.
+reg transform_inverse;
+
+always @(posedge clk) begin
+  if (start)
+    transform_inverse <= inverse;
+end
+
 // read requests
 reg read_phase;
 
@@ -193,7 +202,7 @@ wire [41:0] twiddle_d;
 
 twiddle_gen u_twiddle0 (
   .clk(clk),
-  .inverse(inverse),
+  .inverse(transform_inverse),
   .load_index(load_index),
   .angle(angle0),
   .load_value(load_operand),
@@ -203,7 +212,7 @@ twiddle_gen u_twiddle0 (
 
 twiddle_gen u_twiddle1 (
   .clk(clk),
-  .inverse(inverse),
+  .inverse(transform_inverse),
   .load_index(load_index),
   .angle(angle1),
   .load_value(load_operand),
@@ -213,7 +222,7 @@ twiddle_gen u_twiddle1 (
 
 twiddle_gen u_twiddle2 (
   .clk(clk),
-  .inverse(inverse),
+  .inverse(transform_inverse),
   .load_index(load_index),
   .angle(angle2),
   .load_value(load_operand),
@@ -228,7 +237,7 @@ wire [127:0] pair_out;
 
 fft_butterfly u_butterfly (
   .clk(clk),
-  .inverse(inverse),
+  .inverse(transform_inverse),
   .load_sum(pair_start | radix2_start),
   .in_even(in_even),
   .in_odd(in_odd),

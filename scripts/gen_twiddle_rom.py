@@ -2,7 +2,7 @@
 """Write rtl/twiddle_rom.v, the first-quadrant cosine table of the transform.
 
 Entry i is sat_14(round(8192 cos(2 pi i / 512))) for i = 0 to 128, rounded
-half away from zero (specification, Twiddles).
+half away from zero, as the Twiddles section of the specification gives it.
 """
 import math
 import os
