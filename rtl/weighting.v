@@ -1,8 +1,8 @@
 // The weighting unit takes the bins in natural order, LANES a cycle, and
-// writes Z = F*Y - Bs*D to set A as natural pairs. Each bin reads its point
-// at p(k) in set B (Y in pass 1, D later) and its weights from u_wt, and in
-// passes 2 and 3 its Y from u_rx, which pass 1 fills. Read data of the
-// workspace, u_rx and u_wt all reaches the lanes two cycles after the request.
+// writes Z = F*Y - Bs*D to set A as natural pairs. The point of bin k at p(k)
+// in set B is Y in pass 1 and D in passes 2 and 3, which take Y from u_rx,
+// filled by pass 1. Workspace, u_rx and u_wt data all reach the lanes two
+// cycles after the request.
 module weighting #(
   parameter LANES = 1
 ) (
@@ -73,7 +73,10 @@ module weighting #(
   assign wg_rd_word0 = word0;
   assign wg_rd_word1 = word0 | 8'h40;
 
+  // Macro enables
   reg wt_ce_q;
+  reg rx_ce_q;
+  reg rx_we_q;
 
   always @(posedge clk_ctl) begin
     if (rst) begin
@@ -87,8 +90,6 @@ module weighting #(
   assign wt_addr = bin[8:1];
 
   // Read return, two cycles after the request
-  reg rx_ce_q;
-  reg rx_we_q;
   reg [1:0] returning;
   reg [8:0] return_bin1;
   reg [8:0] return_bin2;

@@ -73,10 +73,10 @@ module slicer_lane_tb;
   always @(posedge clk) begin
     if (out_valid) begin
       if (outputs >= entries) begin
-        $error("unexpected output");
+        $display("ERROR unexpected output");
         errors++;
       end else if (out_u !== out_words[3*outputs] || out_d !== out_words[3*outputs+1] || {16'd0, out_e} !== out_words[3*outputs+2]) begin
-        if (errors < 20) $error("entry %0d: u %08h d %08h e %04h, expected %08h %08h %04h", outputs, out_u, out_d, out_e,
+        if (errors < 20) $display("ERROR entry %0d: u %08h d %08h e %04h, expected %08h %08h %04h", outputs, out_u, out_d, out_e,
                                 out_words[3*outputs], out_words[3*outputs+1], out_words[3*outputs+2][15:0]);
         errors++;
       end
@@ -140,7 +140,7 @@ module slicer_lane_tb;
     repeat (20) @(negedge clk);
 
     if (outputs != entries) begin
-      $error("%0d outputs for %0d entries", outputs, entries);
+      $display("ERROR %0d outputs for %0d entries", outputs, entries);
       errors++;
     end
     if (errors != 0) $fatal(1, "slicer_lane: %0d mismatches in %0d entries", errors, entries);

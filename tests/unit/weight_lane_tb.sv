@@ -34,7 +34,6 @@ module weight_lane_tb;
 
   always #5 clk = ~clk;
 
-  logic [31:0] expected [MAX_ENTRIES];
   int entries;
   int outputs;
   int errors;
@@ -65,10 +64,10 @@ module weight_lane_tb;
   always @(posedge clk) begin
     if (out_valid) begin
       if (outputs >= entries) begin
-        $error("unexpected output %08h", out_z);
+        $display("ERROR unexpected output %08h", out_z);
         errors++;
-      end else if (out_z !== expected[outputs]) begin
-        if (errors < 20) $error("entry %0d: Z %08h, expected %08h", outputs, out_z, expected[outputs]);
+      end else if (out_z !== out_words[outputs]) begin
+        if (errors < 20) $display("ERROR entry %0d: Z %08h, expected %08h", outputs, out_z, out_words[outputs]);
         errors++;
       end
       outputs++;
@@ -88,7 +87,6 @@ module weight_lane_tb;
     out_count = read_words({folder, "/wgt_out.hex"}, out_words);
     entries = out_count;
     if (in_count != 6 * out_count || entries == 0) $fatal(1, "vector files disagree: %0d input words, %0d outputs", in_count, out_count);
-    for (int i = 0; i < entries; i++) expected[i] = out_words[i];
     errors = 0;
     outputs = 0;
     void'($urandom(seed));
@@ -125,7 +123,7 @@ module weight_lane_tb;
     repeat (20) @(negedge clk);
 
     if (outputs != entries) begin
-      $error("%0d outputs for %0d entries", outputs, entries);
+      $display("ERROR %0d outputs for %0d entries", outputs, entries);
       errors++;
     end
     if (errors != 0) $fatal(1, "weight_lane: %0d mismatches in %0d entries", errors, entries);
