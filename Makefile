@@ -43,7 +43,7 @@ $(build_dir)/synth.v: $(build_dir)/synth.inputs
 	cp $(orfs_results)/synchronizers.txt $(build_dir)/synchronizers.txt
 	cp $(orfs_dir)/reports/asap7/ibdfe/base/synth_stat.txt $(build_dir)/synth_stat.txt
 	cp $(orfs_results)/1_2_yosys.v $@
-	@grep -E 'Chip area|cells$$' $(build_dir)/synth_stat.txt | head -3
+	@grep -m 3 -E 'Chip area|cells$$' $(build_dir)/synth_stat.txt
 
 # Our own OpenROAD stages, each from the previous database to its own
 # stage(NAME, previous output, scripts)
@@ -52,7 +52,7 @@ $(build_dir)/$(1).inputs: $(2) FORCE | $(build_dir)/logs
 	@echo '$(THREADS)' | flow/stamp.sh $$@ $(2) $(3) flow/kit.tcl $(sdc_files)
 
 $(build_dir)/$(1).odb: $(build_dir)/$(1).inputs
-	$(openroad) flow/$(1).tcl 2>&1 | tee $(build_dir)/logs/$(1).log | grep -E '^(Error|\[ERROR|Scan|Cells|Wrote|worst|tns|Design area)' || true
+	$(openroad) flow/$(1).tcl 2>&1 | tee $(build_dir)/logs/$(1).log | grep -E '^(Error|\[ERROR|Scan|Cells|Wrote|Placed|Design area)' || true
 	@test -f $$@ -a $$@ -nt $$< || { tail -n 20 $(build_dir)/logs/$(1).log; echo "$(1): no database written"; exit 1; }
 endef
 
@@ -74,3 +74,32 @@ ci-flow: $(build_dir)/place.odb
 	$(openroad) scripts/flow/check_macros.tcl
 	$(openroad) scripts/flow/check_supply.tcl
 	$(openroad) scripts/flow/check_floorplan.tcl
+
+# Model, unit benches and the top-level testbench
+.PHONY: model-check unit bench signoff-function early checks-placed ci
+model-check:
+	python3 model/test_model.py
+	python3 model/replay_map.py
+
+unit:
+	bash tests/unit/run_fft.sh
+	bash tests/unit/run_weighting.sh
+	bash tests/unit/run_slicer.sh
+
+bench:
+	bash tests/tb/run_bench.sh
+
+# Sign-off of the sources: the lock, design.json, the bench and its mutants
+signoff-function:
+	signoff run signoff/ibdfe.toml --only lock,design,bench,mutants --out build/signoff-function
+
+# Sign-off's early checks on the placed database, in every mode and corner
+early: $(build_dir)/place.odb
+	signoff run signoff/ibdfe.toml --early $(build_dir)/place.odb --out build/signoff-early
+
+# Own checks of the placed design: gated flops and SLVT share
+checks-placed: $(build_dir)/place.odb
+	ODB=$(build_dir)/place.odb $(openroad) scripts/checks/gated_flops.tcl
+	ODB=$(build_dir)/place.odb $(openroad) scripts/checks/slvt_share.tcl
+
+ci: model-check signoff-function ci-flow early checks-placed

@@ -153,7 +153,7 @@ received FFT starts within 8 cycles after both the block's last sample beat
 has been taken and the previous block's last slice has ended. For a
 write whose forwarding is under way across that cycle, either outcome is
 allowed; the testbench must accept both. ``BLOCK_COUNT`` counts a block in
-the cycle its last symbol beat is taken.
+the cycle after its last symbol beat is taken.
 
 Resets
 ------

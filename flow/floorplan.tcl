@@ -1,4 +1,4 @@
-# Floorplan: outline, SRAMs, rows, taps and pins
+# Floorplan
 source [file dirname [info script]]/kit.tcl
 
 read_verilog $build_dir/synth.v

@@ -1,4 +1,4 @@
-# Pin edges, after the plan's data flow from west to east
+# Pin edges, following the data flow from west to east
 
 proc port_names {patterns} {
   set names {}

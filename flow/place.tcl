@@ -1,4 +1,4 @@
-# Placement: timing-driven global placement, scan stitching, repair, legalization
+# Placement and scan stitching
 source [file dirname [info script]]/kit.tcl
 
 load_stage pdn

@@ -1,6 +1,4 @@
-# Scan stitching by location, sourced by place.tcl after global placement
-# Chains are balanced by flop count. Flops that share a gated clock net stay
-# together, so that neighbours in a chain hang on one clock branch.
+# Scan chains, stitched by location after global placement
 
 set chain_count 16
 set band_height 4.32
@@ -63,6 +61,8 @@ proc serpentine {items} {
 }
 
 # Scan flops by clock domain and gate group (the net on their clock pins)
+# Flops of one gate group stay together, so that neighbours in a chain hang on
+# one clock branch and shift hold does not depend on skew between branches.
 set members [dict create]
 set domain_groups [dict create]
 set flop_count 0

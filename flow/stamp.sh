@@ -1,7 +1,7 @@
 #!/bin/bash
-# Usage: stamp.sh STAMP FILE... (settings on stdin)
-# Rewrites STAMP only when the content hash of its inputs changes, so that make
-# redoes a stage on changed content and never on a newer timestamp alone.
+# stamp.sh STAMP FILE... (settings on stdin): rewrites STAMP only when the
+# content of its inputs changes, so that make never redoes a stage for a
+# newer timestamp alone.
 set -eo pipefail
 stamp=$1
 shift

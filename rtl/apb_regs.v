@@ -60,6 +60,7 @@ module apb_regs (
   reg         armed;
   reg         acknowledge;
   reg  [31:0] block_count;
+  reg         block_done_q;
   reg  [31:0] response_data;
   reg         response_error;
 
@@ -225,10 +226,20 @@ module apb_regs (
     end
   end
 
+  // The count steps a cycle after the last beat, so that the 32-bit
+  // increment does not hang off the symbols_ready input.
+  always @(posedge clk_reg) begin
+    if (rst) begin
+      block_done_q <= 1'b0;
+    end else begin
+      block_done_q <= block_done;
+    end
+  end
+
   always @(posedge clk_reg) begin
     if (rst | clear_count) begin
       block_count <= 32'd0;
-    end else if (block_done) begin
+    end else if (block_done_q) begin
       block_count <= block_count + 32'd1;
     end
   end

@@ -2,7 +2,7 @@ include = "signoff/ibdfe.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
@@ -16,6 +16,15 @@ vars = { SIGNOFF_MODE = "func" }
 name = "shift"
 sdc = ["constraints/ibdfe.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
+
+# Scan ports in functional mode
+# The chains run at the core clock in func, where the scan ports keep the
+# 40% share of the period that they have in shift.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.376]
+output_ns = [0.0, 0.376]
 
 # Own macro models
 [[macro]]
