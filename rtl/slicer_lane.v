@@ -62,8 +62,13 @@ module slicer_lane (
     end
   end
 
-  reg signed [15:0] tap1;
-  reg signed [15:0] tap2;
+  // Each tap feeds eight nibble products, so I and Q get their own copies.
+  // The Q copies are stored inverted because synthesis merges registers
+  // with the same input.
+  reg signed [15:0] tap1_i;
+  reg signed [15:0] tap1_q_n;
+  reg signed [15:0] tap2_i;
+  reg signed [15:0] tap2_q_n;
   reg signed [7:0] e1_i;
   reg signed [7:0] e1_q;
   reg signed [7:0] e2_i;
@@ -71,14 +76,19 @@ module slicer_lane (
 
   always @(posedge clk_pred) begin
     if (in_valid & ~in_first) begin
-      tap1 <= in_tap1;
-      tap2 <= in_tap2;
+      tap1_i <= in_tap1;
+      tap1_q_n <= ~in_tap1;
+      tap2_i <= in_tap2;
+      tap2_q_n <= ~in_tap2;
       e1_i <= in_e1[7:0];
       e1_q <= in_e1[15:8];
       e2_i <= in_e2[7:0];
       e2_q <= in_e2[15:8];
     end
   end
+
+  wire signed [15:0] tap1_q = ~tap1_q_n;
+  wire signed [15:0] tap2_q = ~tap2_q_n;
 
   // The registers after the operands load every cycle, which costs no
   // toggles while the operands hold.
@@ -129,49 +139,52 @@ module slicer_lane (
   reg signed [19:0] p2_q_high;
 
   always @(posedge clk_pred) begin
-    p1_i_low <= tap1 * e1_i_low;
-    p1_i_high <= tap1 * e1_i_high;
-    p1_q_low <= tap1 * e1_q_low;
-    p1_q_high <= tap1 * e1_q_high;
-    p2_i_low <= tap2 * e2_i_low;
-    p2_i_high <= tap2 * e2_i_high;
-    p2_q_low <= tap2 * e2_q_low;
-    p2_q_high <= tap2 * e2_q_high;
+    p1_i_low <= tap1_i * e1_i_low;
+    p1_i_high <= tap1_i * e1_i_high;
+    p1_q_low <= tap1_q * e1_q_low;
+    p1_q_high <= tap1_q * e1_q_high;
+    p2_i_low <= tap2_i * e2_i_low;
+    p2_i_high <= tap2_i * e2_i_high;
+    p2_q_low <= tap2_q * e2_q_low;
+    p2_q_high <= tap2_q * e2_q_high;
   end
 
-  // Stage 2: c1*e[n-1] + c2*e[n-2] + 127
-  // With v = x + 127, rnd(x, 8) = (v + (v >= 0)) >> 8, which holds for every
-  // x and lets the offset be added here.
-  wire signed [23:0] p1_i_shifted = {p1_i_high, 4'd0};
-  wire signed [23:0] p1_q_shifted = {p1_q_high, 4'd0};
-  wire signed [23:0] p2_i_shifted = {p2_i_high, 4'd0};
-  wire signed [23:0] p2_q_shifted = {p2_q_high, 4'd0};
+  // Stage 2: high and low nibble sums, with 127 for the rounding of q
+  reg signed [20:0] high_i;
+  reg signed [20:0] high_q;
+  reg signed [21:0] low_i;
+  reg signed [21:0] low_q;
+
+  always @(posedge clk_pred) begin
+    high_i <= p1_i_high + p2_i_high;
+    high_q <= p1_q_high + p2_q_high;
+    low_i <= p1_i_low + p2_i_low + 22'sd127;
+    low_q <= p1_q_low + p2_q_low + 22'sd127;
+  end
+
+  // Stage 3: v = c1*e[n-1] + c2*e[n-2] + 127
   reg signed [25:0] sum_i;
   reg signed [25:0] sum_q;
 
   always @(posedge clk_pred) begin
-    sum_i <= p1_i_shifted + p1_i_low + p2_i_shifted + p2_i_low + 26'sd127;
-    sum_q <= p1_q_shifted + p1_q_low + p2_q_shifted + p2_q_low + 26'sd127;
+    sum_i <= $signed({high_i, 4'd0}) + low_i;
+    sum_q <= $signed({high_q, 4'd0}) + low_q;
   end
 
-  // Stage 3: q = rnd(c1*e[n-1] + c2*e[n-2], 8)
-  wire signed [25:0] sum_round_i = sum_i + {25'd0, ~sum_i[25]};
-  wire signed [25:0] sum_round_q = sum_q + {25'd0, ~sum_q[25]};
-  reg signed [16:0] q_i;
-  reg signed [16:0] q_q;
-
-  always @(posedge clk_pred) begin
-    q_i <= sum_round_i[24:8];
-    q_q <= sum_round_q[24:8];
-  end
-
-  // Stage 4: u = sat16(z' - q)
-  // The q registers hold stale values in pass 1, so the flag of this sample
-  // selects zero instead.
-  wire signed [16:0] q_used_i = predict[3] ? q_i : 17'sd0;
-  wire signed [16:0] q_used_q = predict[3] ? q_q : 17'sd0;
-  wire signed [17:0] u_full_i = zs3_i - q_used_i;
-  wire signed [17:0] u_full_q = zs3_q - q_used_q;
+  // Stage 4: u = sat16(z' - q), with q = (v + (v >= 0)) >> 8
+  // The carry reaches bit 8 only when the low byte of v is all ones, and it
+  // goes into the subtraction as a borrow. The v registers hold stale values
+  // in pass 1, so the flag of this sample selects zero instead.
+  wire signed [25:0] sum_used_i = predict[3] ? sum_i : 26'sd0;
+  wire signed [25:0] sum_used_q = predict[3] ? sum_q : 26'sd0;
+  wire carry_i = ~sum_used_i[25] & (sum_used_i[7:0] == 8'hff);
+  wire carry_q = ~sum_used_q[25] & (sum_used_q[7:0] == 8'hff);
+  wire signed [16:0] q_i = sum_used_i[24:8];
+  wire signed [16:0] q_q = sum_used_q[24:8];
+  wire signed [1:0] borrow_i = {1'b0, carry_i};
+  wire signed [1:0] borrow_q = {1'b0, carry_q};
+  wire signed [17:0] u_full_i = zs3_i - q_i - borrow_i;
+  wire signed [17:0] u_full_q = zs3_q - q_q - borrow_q;
   wire u_over_i = u_full_i[17:15] != {3{u_full_i[17]}};
   wire u_over_q = u_full_q[17:15] != {3{u_full_q[17]}};
   wire [15:0] u_limit_i = u_full_i[17] ? 16'h8000 : 16'h7fff;
@@ -254,12 +267,12 @@ module slicer_lane (
   // Idle operand check
   // The copy below serves only the assertion and is removed in synthesis.
   // It stands in for $past, which Icarus does not support.
-  reg [63:0] operands_before;
+  reg [95:0] operands_before;
 
   always @(posedge clk_pred) begin
-    operands_before <= {tap1, tap2, e1_i, e1_q, e2_i, e2_q};
+    operands_before <= {tap1_i, tap1_q_n, tap2_i, tap2_q_n, e1_i, e1_q, e2_i, e2_q};
     if (!rst && !predict[0]) begin
-      assert ({tap1, tap2, e1_i, e1_q, e2_i, e2_q} == operands_before)
+      assert ({tap1_i, tap1_q_n, tap2_i, tap2_q_n, e1_i, e1_q, e2_i, e2_q} == operands_before)
         else $error("slicer_lane: predictor operand changed without valid data");
     end
   end

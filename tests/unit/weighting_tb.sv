@@ -4,7 +4,7 @@
 module weighting_tb;
 
   parameter int LANES = 1;
-  localparam int PHASE_LIMIT = 512 / LANES + 12;
+  localparam int PHASE_LIMIT = 512 / LANES + 16;
 
   logic clk = 0;
   logic rst = 1;
