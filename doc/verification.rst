@@ -66,6 +66,8 @@ case            blocks  content
 ``impulse``     2       block 0 has impulses at samples 1 and 129
 ``extreme``     2       16-QAM, three passes, saturation in every stage
 ``race``        2       block 1 with two configurations
+``ties``        2       feedback scales and taps that put the rounding of
+                        ``Bs`` and ``q`` on exact halves
 ==============  ======  ====================================================
 
 Runs
@@ -146,7 +148,9 @@ Runs
      - Resets
    * - ``test=extreme``
      - The ``extreme`` and ``impulse`` cases with gaps and stalls on every
-       port.
+       port, then the ``ties`` case with ``symbols_ready`` low in 75% of the
+       cycles. The sink then takes under one symbol a cycle, so the symbol
+       FIFO fills and the last slice stalls while the noise predictor runs.
      - R1
      - Blocks, weights and symbols
 
@@ -227,7 +231,9 @@ Running
 ``design.json`` with the macro models and the clock gate model, runs every
 line of ``runs.txt`` with the period of the first clock in ``design.json``,
 prints one line per run (result, seconds, cycles, figures) and exits
-non-zero if a run fails. The logs are kept in ``build/bench/logs``.
+non-zero if a run fails. The logs are kept in ``build/bench/logs``, or under
+``$BUILD_DIR`` when it is set. The twelve runs take about 1.1 s together
+after a build of about 50 s.
 
 What the bench does not cover
 -----------------------------
@@ -236,6 +242,157 @@ What the bench does not cover
   simulation covers the chains.
 * Outputs are checked only where the interface defines them: symbol data
   while valid, read data and ``apb_pslverr`` with ``apb_pready``.
-* Verilator has two states, so the unknown-value checks only act in a
-  four-state or gate-level simulation.
+* Verilator has two states, so the bench's unknown-value checks only act in
+  a gate-level simulation. The four-state run below covers the reset from an
+  unknown start, with idle inputs only.
 * ``LANES = 2`` is not built, since the bench does not override parameters.
+
+Four-state reset simulation
+---------------------------
+
+``tests/xprop/run_xprop.sh`` builds ``tests/xprop/ibdfe_xprop_tb.v`` with
+Icarus Verilog (``iverilog -g2012``) from the RTL in ``design.json``, the
+macro models and a clock gate model, and exits non-zero if anything is
+missing or a check fails. Every flop starts at X. Both resets are held low
+from the start for their minimum lengths and released together:
+``core_rst_n`` for 43 ``core_clk`` cycles (4 ``apb_clk`` cycles at 941 ps)
+and ``apb_rst_n`` for 4 ``apb_clk`` cycles. The engine then idles for 400
+cycles, and one read of ``PASSES`` must return 3 without ``apb_pslverr``.
+
+``samples_ready``, ``weights_ready``, ``symbols_valid``, ``symbols_last``
+and ``scan_out`` are checked at every ``core_clk`` edge from the 16th edge of
+the core reset on, and ``apb_pready`` and ``apb_pslverr`` at every
+``apb_clk`` edge from the 4th edge of the APB reset on. We start inside the
+reset because the minimum lengths are derived to cover the synchronizers,
+the forced gate enables and the deepest reset pipeline.
+
+The run is made twice, with different clock gate models. Icarus takes a
+rise from 0 to X as a clock edge, so with the kit model a flop behind a gate
+whose enable is unknown is still reset, and a gate that the reset does not
+force open goes unnoticed. The second model,
+``tests/xprop/icg_closed_on_x.v``, keeps such a gate closed.
+
+============================================  ==========  ==================
+RTL                                           kit model   closed on X
+============================================  ==========  ==================
+as committed                                  pass        pass
+``rst`` removed from ``enable_sout``          pass        fail
+reset of ``out_last`` in ``stream_out``        fail        fail
+removed
+============================================  ==========  ==================
+
+Both faulty copies were made under ``/tmp`` and run with the copy's root as
+the script's argument. With the missing reset, ``symbols_last`` stays X from
+the first checked edge on.
+
+The lanes' idle-operand assertions (``weight_lane`` and ``slicer_lane``)
+compare the operand registers with their copies from the cycle before. The
+operands have no reset, so at the first gated edge after the reset both
+sides are X and the assertions report five messages, although nothing has
+changed. The script lists them and leaves them to the RTL. They do not
+occur in the two-state bench or at gate level, where the assertions are
+absent.
+
+Coverage
+--------
+
+Line and branch coverage over all twelve runs, from
+``signoff run signoff/ibdfe.toml --only coverage --out build/signoff_cov2``:
+
+========  =================  =======
+measure   covered            percent
+========  =================  =======
+lines     1080 of 1084       99.6
+branches  595 of 601         99.0
+========  =================  =======
+
+No exclusions are used. Five of the six branches left cannot be reached by
+a legal input:
+
+* ``fft_butterfly``, the negative limit in ``saturate17``. After the
+  butterfly sums and ``rnd(x, 1)`` or ``rnd(x, 2)``, the most negative result
+  is exactly -32768, so only the positive limit is ever taken.
+* ``weight_lane``, the limits of ``Bs`` (I and Q). A feedback scale is at
+  most 16384 (1.0), so ``|Bs|`` never exceeds ``|B|``. The registers refuse
+  larger scales.
+* ``sequencer``, the ``default`` of the phase decode, and ``twiddle_rom``,
+  the ``default`` for an index above 128. Neither value is ever produced.
+
+The sixth, the limit of the Q part of a twiddle product in ``fft_butterfly``,
+can be reached (full-scale points near 45 degrees), but no top-level block
+drives it. We left it, as both bars are met.
+
+Mutants
+-------
+
+The mutants were drawn with
+``signoff run signoff/ibdfe.toml --only mutants --out build/signoff_mutants2``
+and again with ``--seed 2``. The bars are 26 of 30 over all modules and 14 of
+20 in control logic.
+
+=======  ===============  ==============  ===============  ==============
+seed     all, before      all, after      control, before  control, after
+=======  ===============  ==============  ===============  ==============
+1        30 of 30         30 of 30        17 of 20         16 of 20
+2        26 of 30         28 of 30        19 of 20         18 of 20
+=======  ===============  ==============  ===============  ==============
+
+The RTL changed between the two columns (transform, twiddle and lane
+timing work), so some draws moved. Two survivors of the second seed were
+real gaps in the bench, and the ``ties`` blocks under heavy back-pressure
+now catch both:
+
+* ``weight_lane``, bit 0 of a half product of ``s * B`` stuck at 1. This
+  changes ``Bs`` only where ``s * B`` is a negative exact half, and no block
+  had a feedback scale of 8192 together with odd negative weights. Block 0
+  of ``ties`` now differs in 57 of 224 beats.
+* ``slicer``, bit 12 of the newer error word inverted. The register then
+  toggles while it holds, and the fault only reaches ``q`` when the slicer
+  stalls between two uses of the word, which needs a full symbol FIFO in a
+  pass with the predictor. The earlier stall rates (30 to 40%) never filled
+  the FIFO.
+
+The other survivors change nothing at the ports under legal inputs, with
+one exception noted in the table. We ran each against an unmutated copy in
+lockstep through all twelve runs, from the all-ones start that the mutant
+runs use, and every output agreed in every cycle.
+
+=========================================  ==================================
+survivor                                   why the ports cannot show it
+=========================================  ==================================
+``fft_engine``, ``radix2`` left at 1       ``radix2`` only steers the
+after stage 5                              butterfly inputs, which load on
+                                           read data, and the next start
+                                           clears it first
+``slicer``, ``err_left`` bit 2 stuck       the count never reaches zero, so
+at 1                                       one extra ``u_err`` read follows
+                                           the last symbol of a pass; its
+                                           word is replaced by the next
+                                           pass's two prefill reads
+``weight_lane``, operand registers         operands of invalid cycles are
+loaded without ``in_valid``                dropped with their valid flag;
+                                           this costs power only, and the
+                                           lane's assertion reports it
+``twiddle_gen``, ``sin_first`` of          that multiplier never sees an
+twiddle 1 loaded on the wrong cycles       exponent of 128 or 384, so the
+                                           flag is 0 except from a power-up
+                                           state with a zero sine index;
+                                           from an all-zero start ten runs
+                                           fail, from the all-ones start of
+                                           the mutant runs none can
+``fft_engine``, ``pair_token`` never       the tokens shift out within four
+reset                                      cycles, well inside a 16-cycle
+                                           reset
+``u_cg_fft`` test enable inverted          the transform gate is always
+                                           open, power only
+``u_apb_rst`` first stage never reset      the APB side leaves reset one
+                                           cycle earlier, which a master
+                                           that holds ``apb_psel`` low in
+                                           reset cannot see
+``feedback_on`` term inverted              the feedback gate opens one cycle
+                                           later and also runs outside the
+                                           weighting phase of passes 2 and
+                                           3; no feedback operand is loaded
+                                           in that first cycle
+=========================================  ==================================
+

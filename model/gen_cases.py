@@ -331,6 +331,21 @@ def write_cases(root):
         blocks.append((samples, 0, {"passes": 3, "modulation": model.QAM16, "fb_scale2": 16384,
                                     "fb_scale3": 16384, "tap1": taps[0], "tap2": taps[1]}))
     traces += write_case(os.path.join(root, "extreme"), blocks, [weights])
+
+    # ties: feedback scales and taps that put rnd() on exact halves. A scale of
+    # 8192 halves every odd B, one of 12288 every B = 2 mod 4, and a c1 that is
+    # an odd multiple of 128 with c2 a multiple of 256 halves q for every odd
+    # e[n-1]. Its traces stay out of the lane vectors, so those are unchanged.
+    rng = np.random.default_rng(5000)
+    h, weights, _ = channel.packet(rng, 15.0, model.QPSK)
+    plan = [(model.QPSK, 3, 8192, 12288, 1152, -256),
+            (model.QAM16, 2, 8192, 8192, -640, 512)]
+    blocks = []
+    for modulation, passes, scale2, scale3, c1, c2 in plan:
+        samples = channel_blocks(rng, h, 15.0, [modulation])[0]
+        blocks.append((samples, 0, {"passes": passes, "modulation": modulation,
+                                    "fb_scale2": scale2, "fb_scale3": scale3, "tap1": c1, "tap2": c2}))
+    write_case(os.path.join(root, "ties"), blocks, [weights])
     return traces
 
 

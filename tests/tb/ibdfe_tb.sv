@@ -1321,7 +1321,7 @@ module ibdfe_tb;
     reg_expect(BLOCK_COUNT_ADDR, case_blocks);
   endtask
 
-  // Saturation and impulse blocks with stalls
+  // Saturation, impulse and rounding-tie blocks with stalls
   task automatic run_case_with_stalls(input string name);
     load_case(name);
     push_weights(0, 25);
@@ -1331,14 +1331,19 @@ module ibdfe_tb;
   endtask
 
   task automatic test_extreme();
-    max_cycles = 50000;
+    max_cycles = 80000;
     power_up();
     sample_gap_pct = 20;
     symbol_stall_pct = 40;
     run_case_with_stalls("extreme");
     run_case_with_stalls("impulse");
+
+    // The sink takes under one symbol a cycle at 75% stalls, so the FIFO
+    // fills and the last slice stalls with the predictor running.
+    symbol_stall_pct = 75;
+    run_case_with_stalls("ties");
     symbol_stall_pct = 0;
-    reg_expect(BLOCK_COUNT_ADDR, 4);
+    reg_expect(BLOCK_COUNT_ADDR, 6);
   endtask
 
   // Main

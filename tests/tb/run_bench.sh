@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/bench
+build=${BUILD_DIR:-build/bench}
 mkdir -p "$build/logs"
 
 # RTL, include paths and defines from design.json
