@@ -29,7 +29,9 @@ export SYNTH_HDL_FRONTEND = slang
 # Synthesis at the slow corner, flat
 export CORNER = WC
 export SYNTH_HIERARCHICAL = 0
-export ASAP7_USE_VT = LVT RVT SLVT
+# LVT first, so flops, clock gates and clock buffers are LVT. RVT is left out:
+# offered it, ABC took it for two thirds of the logic, which placed 27 ps worse.
+export ASAP7_USE_VT = LVT SLVT
 
 # The stock FAx1/HAxp5 adder map and Yosys's own ABC pass gave slow arithmetic at
 # this clock, so both are off and ORFS's timing-driven ABC maps everything.

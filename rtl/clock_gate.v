@@ -7,7 +7,7 @@ module clock_gate (
   output gated_clk
 );
 
-  ICGx2_ASAP7_75t_R u_icg (
+  ICGx2_ASAP7_75t_L u_icg (
     .GCLK(gated_clk),
     .ENA(enable),
     .SE(scan_en),

@@ -10,7 +10,7 @@ mkdir -p "$out"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique \
   --top-module ibdfe_smoke_tb -Mdir "$out" -o smoke \
-  $files rtl/models/*.v tests/models/ICGx2_ASAP7_75t_R.v tests/unit/ibdfe_smoke_tb.sv \
+  $files rtl/models/*.v tests/models/ICGx2_ASAP7_75t_L.v tests/unit/ibdfe_smoke_tb.sv \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
 python3 tests/unit/smoke_vectors.py "$out/expected.hex"

@@ -5,7 +5,7 @@
 // such a gate closed, which is the case that the forced enables during reset
 // are there for.
 
-module ICGx2_ASAP7_75t_R (
+module ICGx2_ASAP7_75t_L (
   output GCLK,
   input  ENA,
   input  SE,

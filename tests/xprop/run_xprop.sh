@@ -30,7 +30,7 @@ rtl=$(python3 -c 'import json, sys
 print(" ".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' "$rtl_root")
 period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 macros=$(ls rtl/models/*.v)
-gates="tests/models/ICGx2_ASAP7_75t_R.v tests/xprop/icg_closed_on_x.v"
+gates="tests/models/ICGx2_ASAP7_75t_L.v tests/xprop/icg_closed_on_x.v"
 
 for file in $rtl $macros $gates tests/xprop/ibdfe_xprop_tb.v; do
   [ -f "$file" ] || fail "$file not found"

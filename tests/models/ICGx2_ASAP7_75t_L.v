@@ -1,6 +1,6 @@
 // Simulation model of the kit clock gate for the project's own benches
 
-module ICGx2_ASAP7_75t_R (
+module ICGx2_ASAP7_75t_L (
   output GCLK,
   input  ENA,
   input  SE,
