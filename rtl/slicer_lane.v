@@ -272,7 +272,7 @@ module slicer_lane (
   always @(posedge clk_pred) begin
     operands_before <= {tap1_i, tap1_q_n, tap2_i, tap2_q_n, e1_i, e1_q, e2_i, e2_q};
     if (!rst && !predict[0]) begin
-      assert ({tap1_i, tap1_q_n, tap2_i, tap2_q_n, e1_i, e1_q, e2_i, e2_q} == operands_before)
+      assert ({tap1_i, tap1_q_n, tap2_i, tap2_q_n, e1_i, e1_q, e2_i, e2_q} === operands_before)
         else $error("slicer_lane: predictor operand changed without valid data");
     end
   end

@@ -372,11 +372,11 @@ module weight_lane (
     fy_before <= {f_i, f_q, y_i, y_q};
     pre_add_before <= {k1_x, k1_w, k2_x, k2_w, k3_x, k3_w};
     if (!rst && !valid[0]) begin
-      assert ({f_i, f_q, y_i, y_q} == fy_before)
+      assert ({f_i, f_q, y_i, y_q} === fy_before)
         else $error("weight_lane: F or Y operand changed without valid data");
     end
     if (!rst && !valid[1]) begin
-      assert ({k1_x, k1_w, k2_x, k2_w, k3_x, k3_w} == pre_add_before)
+      assert ({k1_x, k1_w, k2_x, k2_w, k3_x, k3_w} === pre_add_before)
         else $error("weight_lane: F*Y pre-add changed without valid data");
     end
   end
@@ -385,11 +385,11 @@ module weight_lane (
     sb_before <= {scale_i, scale_q_n, b_i, b_q};
     bd_before <= {bs_i_ii, bs_i_iq_n, bs_q_qq, bs_q_qi_n, d_i_ii, d_i_qi_n, d_q_qq, d_q_iq_n};
     if (!rst && !feedback[0]) begin
-      assert ({scale_i, scale_q_n, b_i, b_q} == sb_before)
+      assert ({scale_i, scale_q_n, b_i, b_q} === sb_before)
         else $error("weight_lane: s or B operand changed without valid data");
     end
     if (!rst && !feedback[3]) begin
-      assert ({bs_i_ii, bs_i_iq_n, bs_q_qq, bs_q_qi_n, d_i_ii, d_i_qi_n, d_q_qq, d_q_iq_n} == bd_before)
+      assert ({bs_i_ii, bs_i_iq_n, bs_q_qq, bs_q_qi_n, d_i_ii, d_i_qi_n, d_q_qq, d_q_iq_n} === bd_before)
         else $error("weight_lane: Bs or D operand changed without valid data");
     end
   end
