@@ -1,23 +1,31 @@
 // Two radix-4 butterflies (b and b + 1) with three shared twiddle
-// multipliers. Both butterflies go through the sums and the scaling by 1/4
-// together, then their six complex products are taken in two groups, first
-// outputs 1 of b, 1 of b + 1 and 2 of b, then 2 of b + 1 and 3 of both. Each
-// product is split at bit 7 of the twiddle into two half products, which are
-// summed the next cycle and rounded without a register on the way to the
-// write path.
+// multipliers. The first word pair (a0, a1) is folded into four partial sums
+// as it arrives, and the second (a2, a3) completes the outputs a cycle later.
+// After the scaling by 1/4 the six complex products are taken in two groups,
+// first outputs 1 of b, 1 of b + 1 and 2 of b, then 2 of b + 1 and 3 of both.
+// Each product is built from 8 x 8 partial products, reduced to a sum and a
+// carry row, and rounded in the third and fourth cycles.
 module fft_butterfly (
   input clk,
   input inverse,
+  input radix2,
+  input load_first,
   input load_sum,
-  input [127:0] in_even,
-  input [127:0] in_odd,
+  input [63:0] in0,
+  input [63:0] in1,
   input load_group1,
   input load_group2,
   input [44:0] c,
-  input [41:0] d,
-  input load_half,
-  input load_product,
+  input [44:0] c_copy,
+  input [44:0] d,
+  input [44:0] d_negated,
+  input load_partial,
+  input load_reduce,
+  input load_sum_product,
+  input load_round,
   input load_direct,
+  input load_direct_late,
+  input load_pair,
   output [95:0] out,
   output [63:0] direct_out,
   output [127:0] pair_out
@@ -30,15 +38,6 @@ function automatic signed [15:0] saturate17(input signed [16:0] x);
     saturate17 = x[15:0];
 endfunction
 
-// rnd(x, 1) then sat_16
-function automatic signed [15:0] round1(input signed [16:0] x);
-  reg signed [17:0] biased;
-  begin
-    biased = {x[16], x} + {17'd0, ~x[16]};
-    round1 = saturate17(biased[17:1]);
-  end
-endfunction
-
 // rnd(x, 2) then sat_16
 function automatic signed [15:0] round2(input signed [17:0] x);
   reg signed [18:0] biased;
@@ -48,69 +47,99 @@ function automatic signed [15:0] round2(input signed [17:0] x);
   end
 endfunction
 
-// rnd(x, 13) then sat_16
-function automatic signed [15:0] round13(input signed [30:0] x);
-  reg signed [31:0] biased;
+// 3:2 carry-save step, sum in the low half and carry in the high half
+function automatic [61:0] compress(input [30:0] x, input [30:0] y, input [30:0] z);
+  reg [30:0] majority;
   begin
-    biased = {x[30], x} + 32'sd4096 - {31'd0, x[30]};
-    if (biased[31:28] != {4{biased[28]}})
-      round13 = biased[31] ? 16'sh8000 : 16'sh7fff;
-    else
-      round13 = biased[28:13];
+    majority = (x & y) | (x & z) | (y & z);
+    compress = {majority[29:0], 1'b0, x ^ y ^ z};
   end
 endfunction
 
-// butterfly sums, butterfly 0 is b and 1 is b + 1
-wire signed [15:0] x_re [0:1][0:3];
-wire signed [15:0] x_im [0:1][0:3];
+// Butterfly f takes the low point of each word for f = 0 and the high one
+// for f = 1. In stage 5 each word is one radix-2 butterfly (a0 low, a2 high)
+// and enters doubled, because rnd(2 x, 2) equals rnd(x, 1). The scaling then
+// gives the radix-2 results.
+
+// partial sums of a0 and a1, in the order y0, y2, t1 - j t3, t1 + j t3
+reg signed [16:0] u_re [0:1][0:3];
+reg signed [16:0] u_im [0:1][0:3];
+
+// sums in the same order, the last two become y1 and y3 by direction
 reg signed [17:0] y_re [0:1][0:3];
 reg signed [17:0] y_im [0:1][0:3];
+
+// Local copies of the stage 5 flag split its load. The flag is stable for
+// several cycles around a stage change, so their cycle of delay is harmless,
+// and the inverted copy keeps synthesis from merging the two.
+reg radix2_base;
+reg radix2_lane_inverted;
+
+always @(posedge clk) begin
+  radix2_base <= radix2;
+  radix2_lane_inverted <= ~radix2;
+end
+
+wire radix2_lane = ~radix2_lane_inverted;
 
 genvar k;
 genvar f;
 generate
-  for (k = 0; k < 4; k = k + 1) begin : g_input
-    assign x_re[0][k] = in_even[32*k+15:32*k];
-    assign x_im[0][k] = in_even[32*k+31:32*k+16];
-    assign x_re[1][k] = in_odd[32*k+15:32*k];
-    assign x_im[1][k] = in_odd[32*k+31:32*k+16];
-  end
-
-  // Each output is one four-input sum. The direction only decides which of
-  // a1 and a3 is added in y1 and y3, t1 - j t3 being the forward y1.
   for (f = 0; f < 2; f = f + 1) begin : g_sum
-    wire signed [15:0] add_re = inverse ? x_re[f][3] : x_re[f][1];
-    wire signed [15:0] sub_re = inverse ? x_re[f][1] : x_re[f][3];
-    wire signed [15:0] add_im = inverse ? x_im[f][3] : x_im[f][1];
-    wire signed [15:0] sub_im = inverse ? x_im[f][1] : x_im[f][3];
+    wire signed [15:0] lane0_re = in0[32*f+15:32*f];
+    wire signed [15:0] lane0_im = in0[32*f+31:32*f+16];
+    wire signed [15:0] lane1_re = in1[32*f+15:32*f];
+    wire signed [15:0] lane1_im = in1[32*f+31:32*f+16];
+
+    // a0 and a1 arrive on the lanes in the first cycle
+
+    always @(posedge clk) begin
+      if (load_first) begin
+        u_re[f][0] <= lane0_re + lane1_re;
+        u_im[f][0] <= lane0_im + lane1_im;
+        u_re[f][1] <= lane0_re - lane1_re;
+        u_im[f][1] <= lane0_im - lane1_im;
+        u_re[f][2] <= lane0_re + lane1_im;
+        u_im[f][2] <= lane0_im - lane1_re;
+        u_re[f][3] <= lane0_re - lane1_im;
+        u_im[f][3] <= lane0_im + lane1_re;
+      end
+    end
+
+    // a2 and a3 arrive in the second cycle. Stage 5 puts a0 in the place of
+    // the partial sums and clears a3.
+    wire signed [16:0] base_re [0:3];
+    wire signed [16:0] base_im [0:3];
+    wire [15:0] high_re = f == 0 ? in0[47:32] : in1[47:32];
+    wire [15:0] high_im = f == 0 ? in0[63:48] : in1[63:48];
+    wire signed [16:0] a2_re = radix2_lane ? {high_re, 1'b0} : {lane0_re[15], lane0_re};
+    wire signed [16:0] a2_im = radix2_lane ? {high_im, 1'b0} : {lane0_im[15], lane0_im};
+    wire signed [15:0] a3_re = radix2_lane ? 16'sd0 : lane1_re;
+    wire signed [15:0] a3_im = radix2_lane ? 16'sd0 : lane1_im;
+
+    for (k = 0; k < 4; k = k + 1) begin : g_base
+      assign base_re[k] = radix2_base ? {f == 0 ? in0[15:0] : in1[15:0], 1'b0} : u_re[f][k];
+      assign base_im[k] = radix2_base ? {f == 0 ? in0[31:16] : in1[31:16], 1'b0} : u_im[f][k];
+    end
 
     always @(posedge clk) begin
       if (load_sum) begin
-        y_re[f][0] <= x_re[f][0] + x_re[f][1] + x_re[f][2] + x_re[f][3];
-        y_im[f][0] <= x_im[f][0] + x_im[f][1] + x_im[f][2] + x_im[f][3];
-        y_re[f][1] <= x_re[f][0] - x_re[f][2] + add_im - sub_im;
-        y_im[f][1] <= x_im[f][0] - x_im[f][2] - add_re + sub_re;
-        y_re[f][2] <= x_re[f][0] - x_re[f][1] + x_re[f][2] - x_re[f][3];
-        y_im[f][2] <= x_im[f][0] - x_im[f][1] + x_im[f][2] - x_im[f][3];
-        y_re[f][3] <= x_re[f][0] - x_re[f][2] - add_im + sub_im;
-        y_im[f][3] <= x_im[f][0] - x_im[f][2] + add_re - sub_re;
+        y_re[f][0] <= base_re[0] + a2_re + a3_re;
+        y_im[f][0] <= base_im[0] + a2_im + a3_im;
+        y_re[f][1] <= base_re[1] + a2_re - a3_re;
+        y_im[f][1] <= base_im[1] + a2_im - a3_im;
+        y_re[f][2] <= base_re[2] - a2_re - a3_im;
+        y_im[f][2] <= base_im[2] - a2_im + a3_re;
+        y_re[f][3] <= base_re[3] - a2_re + a3_im;
+        y_im[f][3] <= base_im[3] - a2_im - a3_re;
       end
     end
   end
 endgenerate
 
-// Radix-2 results of the stage 5 word pair. Each word enters as a0 and a2 of
-// one butterfly with a1 = a3 = 0, so y0 and y1 are its sum and difference.
-assign pair_out[15:0] = round1(y_re[0][0][16:0]);
-assign pair_out[31:16] = round1(y_im[0][0][16:0]);
-assign pair_out[47:32] = round1(y_re[0][1][16:0]);
-assign pair_out[63:48] = round1(y_im[0][1][16:0]);
-assign pair_out[79:64] = round1(y_re[1][0][16:0]);
-assign pair_out[95:80] = round1(y_im[1][0][16:0]);
-assign pair_out[111:96] = round1(y_re[1][1][16:0]);
-assign pair_out[127:112] = round1(y_im[1][1][16:0]);
-
-// scaling
+// Scaling, in the order of the sums. Outputs 1 and 3 are picked by
+// direction after the rounding, so that the wide direction flag meets the
+// data at the operand registers rather than ahead of the rounding.
 wire signed [15:0] v_re [0:1][0:3];
 wire signed [15:0] v_im [0:1][0:3];
 
@@ -125,11 +154,20 @@ endgenerate
 
 // Multiplier operands, the first group straight from the scaling and the
 // second a cycle later from its hold register. Point k is {Q, I} in bits
-// 32k+31:32k of the group.
-wire [95:0] group1 = {v_im[0][2], v_re[0][2], v_im[1][1], v_re[1][1], v_im[0][1], v_re[0][1]};
-wire [95:0] group2 = {v_im[1][3], v_re[1][3], v_im[0][3], v_re[0][3], v_im[1][2], v_re[1][2]};
+// 32k+31:32k of the group. In stage 5 the hold register and the outputs 0
+// register take the radix-2 results instead, and the operands stay.
+wire [95:0] group1_forward = {v_im[0][1], v_re[0][1], v_im[1][2], v_re[1][2], v_im[0][2], v_re[0][2]};
+wire [95:0] group1_inverse = {v_im[0][1], v_re[0][1], v_im[1][3], v_re[1][3], v_im[0][3], v_re[0][3]};
+wire [95:0] group2_forward = {v_im[1][3], v_re[1][3], v_im[0][3], v_re[0][3], v_im[1][1], v_re[1][1]};
+wire [95:0] group2_inverse = {v_im[1][2], v_re[1][2], v_im[0][2], v_re[0][2], v_im[1][1], v_re[1][1]};
+wire [95:0] group1 = inverse ? group1_inverse : group1_forward;
+wire [95:0] group2 = inverse ? group2_inverse : group2_forward;
 
+// The operand register feeds the products with c, and an inverted copy the
+// products with d. The copy halves the load on each bit, and its inversion
+// keeps synthesis from merging the two.
 reg [95:0] operand;
+reg [95:0] operand_copy_inverted;
 reg [95:0] group2_hold;
 reg [63:0] direct;
 reg [63:0] direct_late;
@@ -137,71 +175,147 @@ reg [63:0] direct_late;
 always @(posedge clk) begin
   if (load_group1) begin
     operand <= group1;
-    group2_hold <= group2;
-    direct <= {v_im[1][0], v_re[1][0], v_im[0][0], v_re[0][0]};
+    operand_copy_inverted <= ~group1;
   end else if (load_group2) begin
     operand <= group2_hold;
+    operand_copy_inverted <= ~group2_hold;
   end
 end
 
+always @(posedge clk) begin
+  if (load_group1 | load_pair)
+    group2_hold <= radix2 ? group1 : group2;
+end
+
+always @(posedge clk) begin
+  if (load_direct | load_pair)
+    direct <= {v_im[1][0], v_re[1][0], v_im[0][0], v_re[0][0]};
+end
+
+assign pair_out = {group2_hold[63:32], direct[63:32], group2_hold[31:0], direct[31:0]};
+
+wire [95:0] operand_copy = ~operand_copy_inverted;
+
 // Outputs 0 need no product. They wait for the first group's rounding.
 always @(posedge clk) begin
-  if (load_direct)
+  if (load_direct_late)
     direct_late <= direct;
 end
 
 assign direct_out = direct_late;
 
 // products
-reg signed [23:0] high_re_c [0:2];
-reg signed [23:0] high_im_d [0:2];
-reg signed [23:0] high_re_d [0:2];
-reg signed [23:0] high_im_c [0:2];
-reg signed [23:0] low_re_c [0:2];
-reg signed [23:0] low_im_d [0:2];
-reg signed [23:0] low_re_d [0:2];
-reg signed [23:0] low_im_c [0:2];
-reg signed [30:0] product_re [0:2];
-reg signed [30:0] product_im [0:2];
-
 generate
   for (k = 0; k < 3; k = k + 1) begin : g_multiply
-    wire signed [15:0] a_re = operand[32*k+15:32*k];
-    wire signed [15:0] a_im = operand[32*k+31:32*k+16];
-    wire signed [14:0] wc = c[15*k+14:15*k];
-    wire signed [13:0] wd = d[14*k+13:14*k];
+    // products a_re c, a_im d_negated, a_re d and a_im c, in that order
+    wire [15:0] x [0:3];
+    wire [14:0] w [0:3];
 
-    // W = 128 high + low, with the low seven bits taken as unsigned
-    wire signed [7:0] c_high = wc[14:7];
-    wire signed [7:0] c_low = {1'b0, wc[6:0]};
-    wire signed [6:0] d_high = wd[13:7];
-    wire signed [7:0] d_low = {1'b0, wd[6:0]};
+    assign x[0] = operand[32*k+15:32*k];
+    assign x[1] = operand_copy[32*k+31:32*k+16];
+    assign x[2] = operand_copy[32*k+15:32*k];
+    assign x[3] = operand[32*k+31:32*k+16];
+    assign w[0] = c[15*k+14:15*k];
+    assign w[1] = d_negated[15*k+14:15*k];
+    assign w[2] = d[15*k+14:15*k];
+    assign w[3] = c_copy[15*k+14:15*k];
 
-    always @(posedge clk) begin
-      if (load_half) begin
-        high_re_c[k] <= a_re * c_high;
-        high_im_d[k] <= a_im * d_high;
-        high_re_d[k] <= a_re * d_high;
-        high_im_c[k] <= a_im * c_high;
-        low_re_c[k] <= a_re * c_low;
-        low_im_d[k] <= a_im * d_low;
-        low_re_d[k] <= a_re * d_low;
-        low_im_c[k] <= a_im * c_low;
+    // x w = (high high << 15) + (high low << 8) + (low high << 7) + low low,
+    // with the low byte of x and the low seven bits of w unsigned
+    reg signed [15:0] high_high [0:3];
+    reg signed [15:0] high_low [0:3];
+    reg signed [16:0] low_high [0:3];
+    reg [14:0] low_low [0:3];
+    wire [30:0] row [0:5];
+
+    genvar p;
+    for (p = 0; p < 4; p = p + 1) begin : g_partial
+      wire signed [7:0] x_high = x[p][15:8];
+      wire signed [8:0] x_low = {1'b0, x[p][7:0]};
+      wire signed [7:0] w_high = w[p][14:7];
+      wire signed [7:0] w_low = {1'b0, w[p][6:0]};
+
+      always @(posedge clk) begin
+        if (load_partial) begin
+          high_high[p] <= x_high * w_high;
+          high_low[p] <= x_high * w_low;
+          low_high[p] <= x_low * w_high;
+          low_low[p] <= x[p][7:0] * w[p][6:0];
+        end
       end
     end
 
-    wire signed [30:0] high_re = high_re_c[k] - high_im_d[k];
-    wire signed [30:0] high_im = high_re_d[k] + high_im_c[k];
+    // Real part from products 0 and 1, imaginary part from 2 and 3. The
+    // high-high and low-low partials do not overlap, so they share a row.
+    wire [30:0] row_re [0:5];
+    wire [30:0] row_im [0:5];
+
+    assign row_re[0] = {high_high[0], low_low[0]};
+    assign row_re[1] = {high_high[1], low_low[1]};
+    assign row_re[2] = {{7{high_low[0][15]}}, high_low[0], 8'd0};
+    assign row_re[3] = {{7{high_low[1][15]}}, high_low[1], 8'd0};
+    assign row_re[4] = {{7{low_high[0][16]}}, low_high[0], 7'd0};
+    assign row_re[5] = {{7{low_high[1][16]}}, low_high[1], 7'd0};
+    assign row_im[0] = {high_high[2], low_low[2]};
+    assign row_im[1] = {high_high[3], low_low[3]};
+    assign row_im[2] = {{7{high_low[2][15]}}, high_low[2], 8'd0};
+    assign row_im[3] = {{7{high_low[3][15]}}, high_low[3], 8'd0};
+    assign row_im[4] = {{7{low_high[2][16]}}, low_high[2], 7'd0};
+    assign row_im[5] = {{7{low_high[3][16]}}, low_high[3], 7'd0};
+
+    // six rows to two, all sums modulo 2^31
+    wire [61:0] re_level1a = compress(row_re[0], row_re[1], row_re[2]);
+    wire [61:0] re_level1b = compress(row_re[3], row_re[4], row_re[5]);
+    wire [61:0] re_level2 = compress(re_level1a[30:0], re_level1a[61:31], re_level1b[30:0]);
+    wire [61:0] re_level3 = compress(re_level2[30:0], re_level2[61:31], re_level1b[61:31]);
+    wire [61:0] im_level1a = compress(row_im[0], row_im[1], row_im[2]);
+    wire [61:0] im_level1b = compress(row_im[3], row_im[4], row_im[5]);
+    wire [61:0] im_level2 = compress(im_level1a[30:0], im_level1a[61:31], im_level1b[30:0]);
+    wire [61:0] im_level3 = compress(im_level2[30:0], im_level2[61:31], im_level1b[61:31]);
+
+    reg [61:0] reduced_re;
+    reg [61:0] reduced_im;
 
     always @(posedge clk) begin
-      if (load_product) begin
-        product_re[k] <= (high_re <<< 7) + low_re_c[k] - low_im_d[k];
-        product_im[k] <= (high_im <<< 7) + low_re_d[k] + low_im_c[k];
+      if (load_reduce) begin
+        reduced_re <= re_level3;
+        reduced_im <= im_level3;
       end
     end
 
-    assign out[32*k+15:32*k] = round13(product_re[k]);
-    assign out[32*k+31:32*k+16] = round13(product_im[k]);
+    // rnd(x, 13) then sat_16, over two cycles. With y = x + 4095 the result
+    // is y >>> 13 for negative y and (y + 1) >>> 13 otherwise, so the first
+    // cycle keeps y above bit 13 and whether its low bits are all ones.
+    wire [30:0] re_biased = reduced_re[30:0] + reduced_re[61:31] + 31'd4095;
+    wire [30:0] im_biased = reduced_im[30:0] + reduced_im[61:31] + 31'd4095;
+
+    reg [17:0] biased_re;
+    reg [17:0] biased_im;
+    reg carry_re;
+    reg carry_im;
+
+    always @(posedge clk) begin
+      if (load_sum_product) begin
+        biased_re <= re_biased[30:13];
+        biased_im <= im_biased[30:13];
+        carry_re <= ~re_biased[30] & (&re_biased[12:0]);
+        carry_im <= ~im_biased[30] & (&im_biased[12:0]);
+      end
+    end
+
+    wire [17:0] re_rounded = biased_re + {17'd0, carry_re};
+    wire [17:0] im_rounded = biased_im + {17'd0, carry_im};
+
+    reg [31:0] rounded;
+
+    always @(posedge clk) begin
+      if (load_round) begin
+        rounded[15:0] <= re_rounded[17:15] == {3{re_rounded[15]}} ? re_rounded[15:0] : {re_rounded[17], {15{~re_rounded[17]}}};
+        rounded[31:16] <= im_rounded[17:15] == {3{im_rounded[15]}} ? im_rounded[15:0] : {im_rounded[17], {15{~im_rounded[17]}}};
+      end
+    end
+
+    assign out[32*k+31:32*k] = rounded;
   end
 endgenerate
 

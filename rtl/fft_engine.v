@@ -1,10 +1,11 @@
 // Memory-based 512-point transform: four radix-4 stages and one radix-2
 // stage, each reading one workspace set and writing the other in place. A
 // radix-4 stage reads the four words of two neighbouring butterflies over two
-// cycles, keeps the first two in the staging register, and starts both
-// butterflies when the other two arrive. Their outputs are paired into words
-// again and written in the order the words were read, so the write address
-// is the read address seven cycles later (three in the radix-2 stage).
+// cycles, folds the first two into partial sums as they arrive, and
+// completes both butterflies when the other two arrive. Their outputs are
+// paired into words again and written in the order the words were read, so
+// the write address is the read address nine cycles later (four in the
+// radix-2 stage).
 module fft_engine (
   input clk,
   input rst,
@@ -129,39 +130,26 @@ always @(posedge clk) begin
   read_phase_delayed <= {read_phase_delayed[1], read_phase};
 end
 
+wire first_start = read_valid[2] & ~read_phase_delayed[2] & ~radix2;
 wire pair_start = read_valid[2] & read_phase_delayed[2] & ~radix2;
 wire radix2_start = read_valid[2] & radix2;
 
-// staging register
-reg [63:0] staging0;
-reg [63:0] staging1;
+// pair pipeline, bit n is set n cycles after the pair's first read
+reg [10:4] pair_token;
+reg radix2_token;
 
 always @(posedge clk) begin
-  if (read_valid[2] & ~read_phase_delayed[2] & ~radix2) begin
-    staging0 <= rd_data0;
-    staging1 <= rd_data1;
+  if (rst) begin
+    pair_token <= 7'd0;
+    radix2_token <= 1'b0;
+  end else begin
+    pair_token <= {pair_token[9:4], pair_start};
+    radix2_token <= radix2_start;
   end
 end
 
-// Butterfly inputs a0 to a3, low halves for b and high halves for b + 1. In
-// stage 5 each word goes in as a0 and a2 of one butterfly, with a1 = a3 = 0.
-wire [127:0] in_even = radix2 ? {32'd0, rd_data0[63:32], 32'd0, rd_data0[31:0]} :
-                                {rd_data1[31:0], rd_data0[31:0], staging1[31:0], staging0[31:0]};
-wire [127:0] in_odd = radix2 ? {32'd0, rd_data1[63:32], 32'd0, rd_data1[31:0]} :
-                               {rd_data1[63:32], rd_data0[63:32], staging1[63:32], staging0[63:32]};
-
-// pair pipeline, bit n is set n cycles after the pair's first read
-reg [8:4] pair_token;
-
-always @(posedge clk) begin
-  if (rst)
-    pair_token <= 5'd0;
-  else
-    pair_token <= {pair_token[7:4], pair_start};
-end
-
-wire first_write = pair_token[7];
-wire second_write = pair_token[8];
+wire first_write = pair_token[9];
+wire second_write = pair_token[10];
 
 // twiddles
 function automatic [6:0] angle_base(input [2:0] stage_number, input [6:0] butterfly);
@@ -178,7 +166,7 @@ reg [5:0] pair_count;
 always @(posedge clk) begin
   if (start)
     pair_count <= 6'd0;
-  else if (pair_token[4])
+  else if (pair_start)
     pair_count <= pair_count + 6'd1;
 end
 
@@ -189,25 +177,31 @@ wire [8:0] triple_odd = {2'b00, base_odd} + {1'b0, base_odd, 1'b0};
 
 // first group: W^e1 of b, W^e1 of b + 1, W^e2 of b
 // second group: W^e2 of b + 1, W^e3 of b, W^e3 of b + 1
-wire group2_index = pair_token[4];
+wire group2_index = pair_start;
 wire [8:0] angle0 = group2_index ? {1'b0, base_odd, 1'b0} : {2'b00, base_even};
 wire [8:0] angle1 = group2_index ? triple_even : {2'b00, base_odd};
 wire [8:0] angle2 = group2_index ? triple_odd : {1'b0, base_even, 1'b0};
 
-wire load_index = pair_start | pair_token[4];
+wire load_index = first_start | pair_start;
+wire load_lookup = pair_start | pair_token[4];
 wire load_operand = pair_token[4] | pair_token[5];
 
 wire [44:0] twiddle_c;
-wire [41:0] twiddle_d;
+wire [44:0] twiddle_c_copy;
+wire [44:0] twiddle_d;
+wire [44:0] twiddle_d_negated;
 
 twiddle_gen u_twiddle0 (
   .clk(clk),
   .inverse(transform_inverse),
   .load_index(load_index),
   .angle(angle0),
+  .load_lookup(load_lookup),
   .load_value(load_operand),
   .c(twiddle_c[14:0]),
-  .d(twiddle_d[13:0])
+  .c_copy(twiddle_c_copy[14:0]),
+  .d(twiddle_d[14:0]),
+  .d_negated(twiddle_d_negated[14:0])
 );
 
 twiddle_gen u_twiddle1 (
@@ -215,9 +209,12 @@ twiddle_gen u_twiddle1 (
   .inverse(transform_inverse),
   .load_index(load_index),
   .angle(angle1),
+  .load_lookup(load_lookup),
   .load_value(load_operand),
   .c(twiddle_c[29:15]),
-  .d(twiddle_d[27:14])
+  .c_copy(twiddle_c_copy[29:15]),
+  .d(twiddle_d[29:15]),
+  .d_negated(twiddle_d_negated[29:15])
 );
 
 twiddle_gen u_twiddle2 (
@@ -225,9 +222,12 @@ twiddle_gen u_twiddle2 (
   .inverse(transform_inverse),
   .load_index(load_index),
   .angle(angle2),
+  .load_lookup(load_lookup),
   .load_value(load_operand),
   .c(twiddle_c[44:30]),
-  .d(twiddle_d[41:28])
+  .c_copy(twiddle_c_copy[44:30]),
+  .d(twiddle_d[44:30]),
+  .d_negated(twiddle_d_negated[44:30])
 );
 
 // butterflies
@@ -238,16 +238,24 @@ wire [127:0] pair_out;
 fft_butterfly u_butterfly (
   .clk(clk),
   .inverse(transform_inverse),
+  .radix2(radix2),
+  .load_first(first_start),
   .load_sum(pair_start | radix2_start),
-  .in_even(in_even),
-  .in_odd(in_odd),
+  .in0(rd_data0),
+  .in1(rd_data1),
   .load_group1(pair_token[4]),
   .load_group2(pair_token[5]),
   .c(twiddle_c),
+  .c_copy(twiddle_c_copy),
   .d(twiddle_d),
-  .load_half(pair_token[5] | pair_token[6]),
-  .load_product(pair_token[6] | pair_token[7]),
-  .load_direct(pair_token[6]),
+  .d_negated(twiddle_d_negated),
+  .load_partial(pair_token[5] | pair_token[6]),
+  .load_reduce(pair_token[6] | pair_token[7]),
+  .load_sum_product(pair_token[7] | pair_token[8]),
+  .load_round(pair_token[8] | pair_token[9]),
+  .load_direct(pair_token[5]),
+  .load_direct_late(pair_token[7]),
+  .load_pair(radix2_token),
   .out(butterfly_out),
   .direct_out(direct_out),
   .pair_out(pair_out)
@@ -261,9 +269,8 @@ always @(posedge clk) begin
     hold_output2 <= butterfly_out[95:64];
 end
 
-// The writes take the product outputs as they leave the rounding,
-// unregistered, to keep the turnaround at nine cycles. The write register in
-// the workspace ports closes the path.
+// Write data comes from registers, so the write register in the workspace
+// ports sees no more than this mux and its own client mux.
 assign ft_wr_data0 = first_write ? direct_out :
                      second_write ? {butterfly_out[31:0], hold_output2} :
                      pair_out[63:0];
@@ -272,7 +279,7 @@ assign ft_wr_data1 = first_write ? butterfly_out[63:0] :
                      pair_out[127:64];
 
 // write requests
-wire write_next = pair_token[6] | pair_token[7] | radix2_start;
+wire write_next = pair_token[8] | pair_token[9] | radix2_token;
 
 always @(posedge clk) begin
   if (rst)

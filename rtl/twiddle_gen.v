@@ -1,17 +1,20 @@
-// Twiddle generator for one multiplier, two cycles from angle to operand.
+// Twiddle generator for one multiplier, three cycles from angle to operand.
 // The first cycle folds the 9-bit exponent into a quadrant and two
-// first-quadrant table indices, the second looks both up and applies the
-// signs. A zero exponent gives exactly 1.0 (c = 8192, hence 15 bits), so the
-// product returns the point unchanged. The output register is a multiplier
-// operand register and loads only on load_value.
+// first-quadrant table indices, the second looks both up and the third
+// applies the signs. A zero exponent gives exactly 1.0 (c = 8192, hence 15
+// bits), so the product returns the point unchanged. The output registers are
+// multiplier operand registers and load only on load_value.
 module twiddle_gen (
   input clk,
   input inverse,
   input load_index,
   input [8:0] angle,
+  input load_lookup,
   input load_value,
   output reg signed [14:0] c,
-  output reg signed [13:0] d
+  output signed [14:0] c_copy,
+  output reg signed [14:0] d,
+  output signed [14:0] d_negated
 );
 
 // quadrant fold
@@ -35,33 +38,66 @@ always @(posedge clk) begin
   end
 end
 
-// table lookup and sign
-wire [13:0] cos_magnitude;
-wire [13:0] sin_magnitude;
+// table lookup
+wire [13:0] cos_value;
+wire [13:0] sin_value;
 
 twiddle_rom u_cos_rom (
   .index(cos_index),
-  .value(cos_magnitude)
+  .value(cos_value)
 );
 
 twiddle_rom u_sin_rom (
   .index(sin_index),
-  .value(sin_magnitude)
+  .value(sin_value)
 );
 
-// Entry 0 holds 8191 after saturation, but its negative must be the exact
-// -8192, so the increment of the negation is dropped for index 0.
-wire [13:0] cos_negated = ~cos_magnitude + {13'd0, cos_index != 8'd0};
-wire [13:0] sin_negated = ~sin_magnitude + {13'd0, sin_index != 8'd0};
+reg [13:0] cos_magnitude;
+reg [13:0] sin_magnitude;
+reg cos_first;
+reg sin_first;
+reg cos_negative_late;
+reg d_negative_late;
+reg zero_angle_late;
+
+always @(posedge clk) begin
+  if (load_lookup) begin
+    cos_magnitude <= cos_value;
+    sin_magnitude <= sin_value;
+    cos_first <= cos_index == 8'd0;
+    sin_first <= sin_index == 8'd0;
+    cos_negative_late <= cos_negative;
+    d_negative_late <= d_negative;
+    zero_angle_late <= zero_angle;
+  end
+end
+
+// Entry 0 holds 8191 after saturation, but a negative twiddle from it must be
+// the exact -8192. The negation of d itself is exact, so it is +8192 there.
+wire signed [14:0] cos_positive = {1'b0, cos_magnitude};
+wire signed [14:0] sin_positive = {1'b0, sin_magnitude};
+wire signed [14:0] cos_negated = {1'b1, ~cos_magnitude} + {14'd0, ~cos_first};
+wire signed [14:0] sin_opposite = {1'b1, ~sin_magnitude} + 15'sd1;
+wire signed [14:0] sin_negated = sin_first ? -15'sd8192 : sin_opposite;
+wire signed [14:0] sin_raised = sin_first ? 15'sd8192 : sin_positive;
+wire signed [14:0] c_next = zero_angle_late ? 15'sd8192 : cos_negative_late ? cos_negated : cos_positive;
+
+// The second copy of c halves the load on each register bit. It is kept
+// inverted so that synthesis does not merge it with c, and so is -d, whose
+// lowest bit equals that of d.
+reg [14:0] c_copy_inverted;
+reg [14:0] d_negated_inverted;
 
 always @(posedge clk) begin
   if (load_value) begin
-    if (zero_angle)
-      c <= 15'sd8192;
-    else
-      c <= cos_negative ? {cos_negated[13], cos_negated} : {1'b0, cos_magnitude};
-    d <= d_negative ? sin_negated : sin_magnitude;
+    c <= c_next;
+    c_copy_inverted <= ~c_next;
+    d <= d_negative_late ? sin_negated : sin_positive;
+    d_negated_inverted <= ~(d_negative_late ? sin_raised : sin_opposite);
   end
 end
+
+assign c_copy = ~c_copy_inverted;
+assign d_negated = ~d_negated_inverted;
 
 endmodule
