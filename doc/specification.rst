@@ -140,7 +140,7 @@ cycle ``c`` (0 to 127).
 
 A stage starts reading only when the previous stage has written its last
 word. The gap between the last read of one stage and the first read of the
-next is the turnaround, which must not exceed 9 cycles.
+next is the turnaround, which must not exceed 12 cycles.
 
 Butterflies
 ~~~~~~~~~~~
@@ -305,13 +305,17 @@ last slice             B, u_err    symbols    448 + latency
 A block with ``P`` passes runs the received FFT, then for each pass the
 weighting, the IFFT and the slice, and a decision FFT after every slice but
 the last. At three passes this is six transforms, three weighting phases,
-two full slices and one last slice. With a turnaround of 9 cycles and a
-pipeline latency of at most 12 cycles per weighting or slice phase, a block
-takes at most 6 x 685 + 3 x 524 + 2 x 524 + 460 + 24 = 7,214 cycles, against
-the required 7,300. The next block's samples are taken into set A during the
+two full slices and one last slice. With the pipelines as built, a transform
+takes at most 686 cycles (a turnaround of 11), a weighting phase 524, a full
+slice 523 and a last slice 459, so a block takes 6 x 686 + 3 x 524 +
+2 x 523 + 459 = 7,193 cycles plus a cycle or two between phases. The
+testbench measures 7,205 against the required 7,300. Each further cycle of
+transform turnaround costs 30 cycles a block, so the turnaround must not
+exceed 12 cycles. The next block's samples are taken into set A during the
 last slice, so under back-to-back load the block period equals this
 processing time. The latency from the last sample of a block to its last
-symbol is then about 7,220 cycles, against the bound of 7,800.
+symbol is then a few cycles more than the period, against the bound of
+7,800.
 
 The sequencer copies the configuration (pass count, modulation, feedback
 scales, taps) into a shadow register in the cycle that a block's received
@@ -454,7 +458,40 @@ is idle. ``apb_clk`` has its own small tree.
 Size and flop budget
 --------------------
 
-The counts are filled in from the first synthesis of the full design.
+The full design first synthesized to 67,782 ASAP7 cells with ``LANES = 1``,
+already a third over the plan's 50,000, so ``LANES`` stays at 1: two lanes
+would add a second weighting and slicer lane, about 24,000 cells, and buy
+cycles that the schedule does not need. After the products were pipelined
+for the clock (see the run records), the design synthesizes to 77,856 cells
+and 13,420 um2 including the SRAMs' Liberty area.
+
+The table gives each unit's generic cell count (Yosys ``synth`` with the
+hierarchy kept, before mapping) and its flops in the mapped netlist.
+
+======================  ============  =====  ====================================
+unit                    generic cells flops  clock
+======================  ============  =====  ====================================
+transform               34,681        2,736  ``u_cg_fft``
+workspace ports         3,568         286    ``u_cg_wsrd``, ``u_cg_wswr``
+weighting               19,317        2,007  lane, feedback and memory gates
+slicer                  5,488         1,007  lane, predictor and memory gates
+stream ports            4,079         1,382  ``u_cg_sin``, ``u_cg_win``,
+                                             ``u_cg_sout``, free clock
+sequencer, registers    802           303    ``u_cg_reg``, free clocks
+reset synchronizers     6             4      free clocks
+total                   67,969        7,728
+======================  ============  =====  ====================================
+
+The transform and the weighting are over their planned 19,000 and 13,000
+cells because every product is built from registered 8 x 8 partial products,
+which the plan did not foresee. The stream ports are
+over their 2,000 because the 32-symbol output FIFO is built from flops.
+
+About 120 flops run on free clocks: the sequencer's phase state and gate
+enables, the admission control of the stream ports, the APB side of the
+registers and the synchronizers. That leaves more than 98% of the flops
+behind clock gates, against the plan's 93% and the requirement's 90%. The
+project's gated-flop script measures the figure on each netlist.
 
 Scan
 ----
@@ -470,7 +507,29 @@ case analysis. Synchronizer and reset synchronizer flops are not scanned.
 Floorplan
 ---------
 
-The floorplan is derived from the synthesized area in the implementation
-notes. Data flows from west to east: samples and weights enter on the west
-edge, symbols leave on the east edge, and APB, clocks, resets and scan sit on
-the south edge. The macros stand on the north edge.
+Data flows from west to east: samples and weights enter on the west edge,
+symbols leave on the east edge, and APB, clocks, resets and scan sit on the
+south edge. The macros stand on the north edge, away from the pin edges.
+
+The core is sized from the synthesized netlist so that standard cells and
+SRAMs fill 54% of a 3:2 rectangle. The height is a multiple of 2.16 um
+(eight rows), so an SRAM flush with the top edge has its M4 pins on track.
+For 77,856 cells this gives a core of about 190 x 127 um inside a 2.16 um
+margin. ``u_wt`` (84 um tall) stands in the north-west corner, mirrored so
+that its pins face east, and ``u_rx`` faces it across a 10.8 um channel that
+holds the weighting's memory interface and the hold buffers on the SRAM
+inputs. The four workspace macros form two stacked pairs in the middle of
+the north edge around a 15.1 um channel for the bank muxes and read capture,
+with set A (the west pair) mirrored so that every pin faces the channel.
+``u_err`` stands in the north-east corner with its pins facing west towards
+the slicer. Every SRAM keeps a 2 um halo free of rows.
+
+The outline is fixed at RTL freeze from the run that freezes it.
+
+Threshold voltage
+-----------------
+
+Synthesis maps to LVT with SLVT where it helps, and flops, clock gates and
+clock buffers are LVT. RVT is not offered, because the mapper then took it
+for two thirds of the logic and the placed design lost 27 ps. SLVT stays far
+under its cap of 25% of cells (7% after placement).
