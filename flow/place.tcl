@@ -28,6 +28,11 @@ write_stage stitched
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Setup repair
+# repair_design fixes only slew and load. The wide selects of the butterfly
+# and the long sums still need sizing and rebuffering before the tree.
+repair_timing -setup -setup_margin 10 -max_passes 5
 detailed_placement
 optimize_mirroring
 check_placement -verbose
