@@ -28,3 +28,33 @@ tree. Area is the standard-cell area after the stage.
      - not routed
      - 13,634
      - ``place-1.rst``
+   * - vt-1
+     - ae275f4
+     - placement
+     - -146 (LVT, SLVT) / -173 (LVT, RVT, SLVT)
+     - -28,803 / -46,743
+     - -13 / -10
+     - not routed
+     - not routed
+     - 13,906 / 14,091
+     - ``vt-1.rst``
+   * - place-2
+     - 74691cf
+     - placement
+     - -98
+     - -3,233
+     - -13
+     - not routed
+     - not routed
+     - 14,078
+     - ``place-2.rst``
+   * - place-3
+     - 46cfa7c
+     - placement
+     - -8.4
+     - -14
+     - -13
+     - not routed
+     - not routed
+     - 14,263
+     - ``place-2.rst``
