@@ -9,6 +9,7 @@ module fft_butterfly (
   input clk,
   input inverse,
   input radix2,
+  input radix2_inverted,
   input load_first,
   input load_sum,
   input [63:0] in0,
@@ -69,18 +70,35 @@ reg signed [16:0] u_im [0:1][0:3];
 reg signed [17:0] y_re [0:1][0:3];
 reg signed [17:0] y_im [0:1][0:3];
 
-// Local copies of the stage 5 flag split its load. The flag is stable for
-// several cycles around a stage change, so their cycle of delay is harmless,
-// and the inverted copy keeps synthesis from merging the two.
-reg radix2_base;
-reg radix2_lane_inverted;
+// Local copies of the stage 5 flag, two levels deep, so that every copy
+// drives one group of about 34 selects. The flag is stable for several cycles
+// around a stage change, so the two cycles of delay are harmless. Odd copies
+// are stored inverted and half of the first level comes from the engine's
+// inverted flag, because synthesis merges registers with the same input.
+reg [3:0] radix2_lane_stored;
+reg [7:0] radix2_base_stored;
 
 always @(posedge clk) begin
-  radix2_base <= radix2;
-  radix2_lane_inverted <= ~radix2;
+  radix2_lane_stored[0] <= radix2;
+  radix2_lane_stored[1] <= ~radix2;
+  radix2_lane_stored[2] <= ~radix2_inverted;
+  radix2_lane_stored[3] <= radix2_inverted;
 end
 
-wire radix2_lane = ~radix2_lane_inverted;
+wire [3:0] radix2_lane = radix2_lane_stored ^ 4'b1010;
+
+always @(posedge clk) begin
+  radix2_base_stored[0] <= radix2_lane_stored[0];
+  radix2_base_stored[1] <= ~radix2_lane_stored[0];
+  radix2_base_stored[2] <= ~radix2_lane_stored[1];
+  radix2_base_stored[3] <= radix2_lane_stored[1];
+  radix2_base_stored[4] <= radix2_lane_stored[2];
+  radix2_base_stored[5] <= ~radix2_lane_stored[2];
+  radix2_base_stored[6] <= ~radix2_lane_stored[3];
+  radix2_base_stored[7] <= radix2_lane_stored[3];
+end
+
+wire [7:0] radix2_base = radix2_base_stored ^ 8'b10101010;
 
 genvar k;
 genvar f;
@@ -112,14 +130,14 @@ generate
     wire signed [16:0] base_im [0:3];
     wire [15:0] high_re = f == 0 ? in0[47:32] : in1[47:32];
     wire [15:0] high_im = f == 0 ? in0[63:48] : in1[63:48];
-    wire signed [16:0] a2_re = radix2_lane ? {high_re, 1'b0} : {lane0_re[15], lane0_re};
-    wire signed [16:0] a2_im = radix2_lane ? {high_im, 1'b0} : {lane0_im[15], lane0_im};
-    wire signed [15:0] a3_re = radix2_lane ? 16'sd0 : lane1_re;
-    wire signed [15:0] a3_im = radix2_lane ? 16'sd0 : lane1_im;
+    wire signed [16:0] a2_re = radix2_lane[2*f] ? {high_re, 1'b0} : {lane0_re[15], lane0_re};
+    wire signed [16:0] a2_im = radix2_lane[2*f+1] ? {high_im, 1'b0} : {lane0_im[15], lane0_im};
+    wire signed [15:0] a3_re = radix2_lane[2*f] ? 16'sd0 : lane1_re;
+    wire signed [15:0] a3_im = radix2_lane[2*f+1] ? 16'sd0 : lane1_im;
 
     for (k = 0; k < 4; k = k + 1) begin : g_base
-      assign base_re[k] = radix2_base ? {f == 0 ? in0[15:0] : in1[15:0], 1'b0} : u_re[f][k];
-      assign base_im[k] = radix2_base ? {f == 0 ? in0[31:16] : in1[31:16], 1'b0} : u_im[f][k];
+      assign base_re[k] = radix2_base[4*f+k] ? {f == 0 ? in0[15:0] : in1[15:0], 1'b0} : u_re[f][k];
+      assign base_im[k] = radix2_base[4*f+k] ? {f == 0 ? in0[31:16] : in1[31:16], 1'b0} : u_im[f][k];
     end
 
     always @(posedge clk) begin
@@ -160,8 +178,36 @@ wire [95:0] group1_forward = {v_im[0][1], v_re[0][1], v_im[1][2], v_re[1][2], v_
 wire [95:0] group1_inverse = {v_im[0][1], v_re[0][1], v_im[1][3], v_re[1][3], v_im[0][3], v_re[0][3]};
 wire [95:0] group2_forward = {v_im[1][3], v_re[1][3], v_im[0][3], v_re[0][3], v_im[1][1], v_re[1][1]};
 wire [95:0] group2_inverse = {v_im[1][2], v_re[1][2], v_im[0][2], v_re[0][2], v_im[1][1], v_re[1][1]};
-wire [95:0] group1 = inverse ? group1_inverse : group1_forward;
-wire [95:0] group2 = inverse ? group2_inverse : group2_forward;
+
+// Local copies of the direction, one for each point that it selects, with
+// odd copies stored inverted. The direction is taken at start, long before
+// the first products, so the two cycles of delay are harmless.
+reg [1:0] inverse_stored;
+reg [3:0] inverse_point_stored;
+
+always @(posedge clk) begin
+  inverse_stored[0] <= inverse;
+  inverse_stored[1] <= ~inverse;
+end
+
+always @(posedge clk) begin
+  inverse_point_stored[0] <= inverse_stored[0];
+  inverse_point_stored[1] <= ~inverse_stored[0];
+  inverse_point_stored[2] <= ~inverse_stored[1];
+  inverse_point_stored[3] <= inverse_stored[1];
+end
+
+wire [3:0] inverse_point = inverse_point_stored ^ 4'b1010;
+
+wire [95:0] group1;
+wire [95:0] group2;
+
+assign group1[31:0] = inverse_point[0] ? group1_inverse[31:0] : group1_forward[31:0];
+assign group1[63:32] = inverse_point[1] ? group1_inverse[63:32] : group1_forward[63:32];
+assign group1[95:64] = group1_forward[95:64];
+assign group2[31:0] = group2_forward[31:0];
+assign group2[63:32] = inverse_point[2] ? group2_inverse[63:32] : group2_forward[63:32];
+assign group2[95:64] = inverse_point[3] ? group2_inverse[95:64] : group2_forward[95:64];
 
 // The operand register feeds the products with c, and an inverted copy the
 // products with d. The copy halves the load on each bit, and its inversion
@@ -182,9 +228,12 @@ always @(posedge clk) begin
   end
 end
 
+// The engine's flag and its inverted copy each select half of the word
 always @(posedge clk) begin
-  if (load_group1 | load_pair)
-    group2_hold <= radix2 ? group1 : group2;
+  if (load_group1 | load_pair) begin
+    group2_hold[47:0] <= radix2 ? group1[47:0] : group2[47:0];
+    group2_hold[95:48] <= radix2_inverted ? group2[95:48] : group1[95:48];
+  end
 end
 
 always @(posedge clk) begin
@@ -273,21 +322,43 @@ generate
     wire [61:0] im_level2 = compress(im_level1a[30:0], im_level1a[61:31], im_level1b[30:0]);
     wire [61:0] im_level3 = compress(im_level2[30:0], im_level2[61:31], im_level1b[61:31]);
 
-    reg [61:0] reduced_re;
-    reg [61:0] reduced_im;
+    // rnd(x, 13) then sat_16. With y = x + 4095 the result is y >>> 13 for
+    // negative y and (y + 1) >>> 13 otherwise. The constant joins as a third
+    // row and the low 16 bits of y are added here, with a note of whether
+    // the low 13 are all ones, so the next cycle adds only the top 15 bits.
+    wire [61:0] re_level4 = compress(re_level3[30:0], re_level3[61:31], 31'd4095);
+    wire [61:0] im_level4 = compress(im_level3[30:0], im_level3[61:31], 31'd4095);
+    wire [16:0] re_low = {1'b0, re_level4[15:0]} + {1'b0, re_level4[46:31]};
+    wire [16:0] im_low = {1'b0, im_level4[15:0]} + {1'b0, im_level4[46:31]};
+
+    reg [14:0] reduced_sum_re;
+    reg [14:0] reduced_carry_re;
+    reg [2:0] reduced_low_re;
+    reg reduced_low_carry_re;
+    reg reduced_low_ones_re;
+    reg [14:0] reduced_sum_im;
+    reg [14:0] reduced_carry_im;
+    reg [2:0] reduced_low_im;
+    reg reduced_low_carry_im;
+    reg reduced_low_ones_im;
 
     always @(posedge clk) begin
       if (load_reduce) begin
-        reduced_re <= re_level3;
-        reduced_im <= im_level3;
+        reduced_sum_re <= re_level4[30:16];
+        reduced_carry_re <= re_level4[61:47];
+        reduced_low_re <= re_low[15:13];
+        reduced_low_carry_re <= re_low[16];
+        reduced_low_ones_re <= &re_low[12:0];
+        reduced_sum_im <= im_level4[30:16];
+        reduced_carry_im <= im_level4[61:47];
+        reduced_low_im <= im_low[15:13];
+        reduced_low_carry_im <= im_low[16];
+        reduced_low_ones_im <= &im_low[12:0];
       end
     end
 
-    // rnd(x, 13) then sat_16, over two cycles. With y = x + 4095 the result
-    // is y >>> 13 for negative y and (y + 1) >>> 13 otherwise, so the first
-    // cycle keeps y above bit 13 and whether its low bits are all ones.
-    wire [30:0] re_biased = reduced_re[30:0] + reduced_re[61:31] + 31'd4095;
-    wire [30:0] im_biased = reduced_im[30:0] + reduced_im[61:31] + 31'd4095;
+    wire [14:0] re_high = reduced_sum_re + reduced_carry_re + {14'd0, reduced_low_carry_re};
+    wire [14:0] im_high = reduced_sum_im + reduced_carry_im + {14'd0, reduced_low_carry_im};
 
     reg [17:0] biased_re;
     reg [17:0] biased_im;
@@ -296,10 +367,10 @@ generate
 
     always @(posedge clk) begin
       if (load_sum_product) begin
-        biased_re <= re_biased[30:13];
-        biased_im <= im_biased[30:13];
-        carry_re <= ~re_biased[30] & (&re_biased[12:0]);
-        carry_im <= ~im_biased[30] & (&im_biased[12:0]);
+        biased_re <= {re_high, reduced_low_re};
+        biased_im <= {im_high, reduced_low_im};
+        carry_re <= ~re_high[14] & reduced_low_ones_re;
+        carry_im <= ~im_high[14] & reduced_low_ones_im;
       end
     end
 

@@ -54,12 +54,17 @@ reg [6:0] read_count;
 reg [6:0] write_count;
 reg write_last;
 
+// The butterfly copies the stage 5 flag from both registers, so the inverted
+// one must stay apart from the flag in synthesis.
+reg radix2_inverted;
+
 wire stage_end = ft_wr_en[0] & write_last;
 
 always @(posedge clk) begin
   if (rst) begin
     stage <= 3'd0;
     radix2 <= 1'b0;
+    radix2_inverted <= 1'b1;
     reading <= 1'b0;
     read_count <= 7'd0;
     done <= 1'b0;
@@ -68,16 +73,19 @@ always @(posedge clk) begin
     if (start) begin
       stage <= 3'd1;
       radix2 <= 1'b0;
+      radix2_inverted <= 1'b1;
       reading <= 1'b1;
       read_count <= 7'd0;
     end else if (stage_end) begin
       if (radix2) begin
         stage <= 3'd0;
         radix2 <= 1'b0;
+        radix2_inverted <= 1'b1;
         done <= 1'b1;
       end else begin
         stage <= stage + 3'd1;
         radix2 <= stage == 3'd4;
+        radix2_inverted <= stage != 3'd4;
         reading <= 1'b1;
       end
     end else if (reading) begin
@@ -239,6 +247,7 @@ fft_butterfly u_butterfly (
   .clk(clk),
   .inverse(transform_inverse),
   .radix2(radix2),
+  .radix2_inverted(radix2_inverted),
   .load_first(first_start),
   .load_sum(pair_start | radix2_start),
   .in0(rd_data0),

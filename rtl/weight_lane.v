@@ -337,28 +337,38 @@ module weight_lane (
   end
 
   // Stage 7: v = A - C + 1023, which fits in 34 bits
+  // The low eleven bits of v depend only on the low bits of the operands, so
+  // whether they are all ones is registered here beside v.
   reg signed [33:0] sum_i;
   reg signed [33:0] sum_q;
+  reg sum_low_ones_i;
+  reg sum_low_ones_q;
+  wire [2:0] low_high_i = partial_i[10:8] - middle_i[2:0];
+  wire [2:0] low_high_q = partial_q[10:8] - middle_q[2:0];
 
   always @(posedge clk) begin
     sum_i <= partial_i - {{9{middle_i[17]}}, middle_i, 8'd0};
     sum_q <= partial_q - {{9{middle_q[17]}}, middle_q, 8'd0};
+    sum_low_ones_i <= (&partial_i[7:0]) & (&low_high_i);
+    sum_low_ones_q <= (&partial_q[7:0]) & (&low_high_q);
   end
 
   // Output: Z = sat16(rnd(A - C, 11)) = sat16((v + (v >= 0)) >> 11)
   // The carry reaches bit 11 only when the low eleven bits of v are all ones.
-  wire carry_i = ~sum_i[33] & (sum_i[10:0] == 11'h7ff);
-  wire carry_q = ~sum_q[33] & (sum_q[10:0] == 11'h7ff);
-  wire signed [23:0] z_shift_i = {sum_i[33], sum_i[33:11]} + {23'd0, carry_i};
-  wire signed [23:0] z_shift_q = {sum_q[33], sum_q[33:11]} + {23'd0, carry_q};
-  wire z_over_i = z_shift_i[23:15] != {9{z_shift_i[23]}};
-  wire z_over_q = z_shift_q[23:15] != {9{z_shift_q[23]}};
-  wire [15:0] z_limit_i = z_shift_i[23] ? 16'h8000 : 16'h7fff;
-  wire [15:0] z_limit_q = z_shift_q[23] ? 16'h8000 : 16'h7fff;
+  // The limits are found from v itself rather than from the incremented
+  // value, to keep the output path to the write register short.
+  wire carry_i = ~sum_i[33] & sum_low_ones_i;
+  wire carry_q = ~sum_q[33] & sum_low_ones_q;
+  wire [15:0] z_round_i = sum_i[26:11] + {15'd0, carry_i};
+  wire [15:0] z_round_q = sum_q[26:11] + {15'd0, carry_q};
+  wire z_under_i = sum_i[33] & ~(&sum_i[32:26]);
+  wire z_under_q = sum_q[33] & ~(&sum_q[32:26]);
+  wire z_over_i = ~sum_i[33] & ((|sum_i[32:26]) | (carry_i & (&sum_i[25:11])));
+  wire z_over_q = ~sum_q[33] & ((|sum_q[32:26]) | (carry_q & (&sum_q[25:11])));
 
   assign out_valid = valid[7];
-  assign out_z[15:0] = z_over_i ? z_limit_i : z_shift_i[15:0];
-  assign out_z[31:16] = z_over_q ? z_limit_q : z_shift_q[15:0];
+  assign out_z[15:0] = z_under_i ? 16'h8000 : z_over_i ? 16'h7fff : z_round_i;
+  assign out_z[31:16] = z_under_q ? 16'h8000 : z_over_q ? 16'h7fff : z_round_q;
 
   // Idle operand check
   // The copies below serve only the assertions and are removed in
