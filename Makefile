@@ -15,7 +15,7 @@ rtl_files := $(if $(RTL),$(abspath $(RTL)),$(shell python3 -c 'import json; prin
 sdc_files := $(wildcard constraints/*.sdc)
 openroad := env BUILD_DIR=$(build_dir) THREADS=$(THREADS) openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place ci-flow FORCE
+.PHONY: all synth floorplan place cts route final gds ci-flow FORCE
 all: place
 
 $(build_dir)/logs:
@@ -64,6 +64,33 @@ $(eval $(call stage,place,$(build_dir)/pdn.odb,flow/place.tcl flow/pins.tcl flow
 floorplan: $(build_dir)/pdn.odb
 place: $(build_dir)/place.odb
 
+# Clock tree and routing
+$(eval $(call stage,cts,$(build_dir)/place.odb,flow/cts.tcl))
+
+# Detailed routing runs on 8 threads unless THREADS is given
+route_threads := $(if $(filter file,$(origin THREADS)),8,$(THREADS))
+
+$(build_dir)/route.inputs: $(build_dir)/cts.odb FORCE | $(build_dir)/logs
+	@echo '$(route_threads)' | flow/stamp.sh $@ $(build_dir)/cts.odb flow/route.tcl flow/kit.tcl $(sdc_files)
+
+$(build_dir)/route.odb: $(build_dir)/route.inputs
+	env BUILD_DIR=$(build_dir) THREADS=$(route_threads) openroad -no_init -no_splash -exit flow/route.tcl 2>&1 \
+	  | tee $(build_dir)/logs/route.log | grep -E '^(Error|\[ERROR|Wrote|Global-route timing|Routed with)' || true
+	@test -f $@ -a $@ -nt $< || { tail -n 20 $(build_dir)/logs/route.log; echo "route: no database written"; exit 1; }
+
+cts: $(build_dir)/cts.odb
+route: $(build_dir)/route.odb
+
+# Fill, final database, netlist and GDS
+$(build_dir)/finish.inputs: $(build_dir)/route.odb FORCE | $(build_dir)/logs
+	@echo '$(THREADS)' | flow/stamp.sh $@ $(build_dir)/route.odb flow/finish.tcl flow/kit.tcl $(sdc_files)
+
+$(build_dir)/6_final.odb $(build_dir)/6_final.gds &: $(build_dir)/finish.inputs
+	$(openroad) flow/finish.tcl 2>&1 | tee $(build_dir)/logs/finish.log | grep -E '^(Error|\[ERROR|Wrote|Final timing)' || true
+	@test -f $(build_dir)/6_final.gds -a $(build_dir)/6_final.gds -nt $< || { tail -n 20 $(build_dir)/logs/finish.log; echo "finish: no GDS written"; exit 1; }
+
+final gds: $(build_dir)/6_final.gds
+
 # CI: the flow through placement, held to the constraints and the floorplan
 # OpenSTA passes no clock edge through a clock gate whose test input is held
 # at 1, so the gated registers of shift look unclocked to it: the shift mode is
@@ -89,9 +116,9 @@ unit:
 bench:
 	bash tests/tb/run_bench.sh
 
-# Sign-off of the sources: the lock, design.json, the bench and its mutants
+# Sign-off of the sources: the lock, design.json, the bench, coverage and mutants
 signoff-function:
-	signoff run signoff/ibdfe.toml --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/ibdfe.toml --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # Sign-off's early checks on the placed database, in every mode and corner
 early: $(build_dir)/place.odb
@@ -101,5 +128,10 @@ early: $(build_dir)/place.odb
 checks-placed: $(build_dir)/place.odb
 	ODB=$(build_dir)/place.odb $(openroad) scripts/checks/gated_flops.tcl
 	ODB=$(build_dir)/place.odb $(openroad) scripts/checks/slvt_share.tcl
+
+# Own check of the clock tree: insertion, skew and slew at every corner and mode
+.PHONY: checks-clock
+checks-clock: $(build_dir)/cts.odb
+	ODB=$(build_dir)/cts.odb $(openroad) scripts/checks/clock_tree.tcl
 
 ci: model-check signoff-function ci-flow early checks-placed
