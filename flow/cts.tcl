@@ -33,6 +33,28 @@ if {[llength $macro_clock_pins] != 8} {
   error "cts: expected eight SRAM clock pins, found [llength $macro_clock_pins]"
 }
 
+# Clock gates to their registers
+# The placer leaves each gate beside its enable logic, up to 120 um from the
+# registers it clocks, so the branch below it is deep. Each gate moves to the
+# centre of its sinks, and the tree above it carries the distance instead.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    incr count
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {$count == 0} continue
+  $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+}
+detailed_placement
+
 # Tree
 # SLVT buffers: with LVT the slowest sinks came to 410 ps at SS, against 350
 # allowed. The tree holds a few hundred cells, so its share of SLVT is small.
@@ -90,7 +112,6 @@ proc net_driver_location {net} {
 # placed beside it and fed from the net above the nearest leaf. Hung on the
 # leaf itself, an SRAM came 30 to 50 ps after that leaf's registers, because
 # its pin is large and up to 28 um away.
-set dbu [$block getDbUnitsPerMicron]
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]

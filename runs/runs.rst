@@ -58,3 +58,33 @@ tree. Area is the standard-cell area after the stage.
      - not routed
      - 14,263
      - ``place-2.rst``
+   * - cts-1
+     - 74691cf (tree), older RTL
+     - clock tree
+     - -191
+     - -8,443
+     - +11.8
+     - not routed
+     - not routed
+     - 14,505
+     - ``cts-1.rst``
+   * - route-1
+     - 74691cf (tree), older RTL
+     - detailed route, stopped at pass 1
+     - -228 (global route)
+     - -26,370
+     - +9.5
+     - 0
+     - 2,109 after pass 1
+     - 14,505
+     - ``route-1.rst``
+   * - cts-2
+     - this record's commit
+     - clock tree
+     - -2.0
+     - -2.0
+     - +12.2
+     - not routed
+     - not routed
+     - see record
+     - ``cts-2.rst``
