@@ -134,4 +134,9 @@ checks-placed: $(build_dir)/place.odb
 checks-clock: $(build_dir)/cts.odb
 	ODB=$(build_dir)/cts.odb $(openroad) scripts/checks/clock_tree.tcl
 
+# Own check of the scan chains: a shift through all 16 in simulation
+.PHONY: checks-scan
+checks-scan: $(build_dir)/place.odb
+	bash scripts/checks/scan_shift.sh $(build_dir)/place.odb
+
 ci: model-check signoff-function ci-flow early checks-placed

@@ -17,6 +17,18 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# Port names
+# A net that carries an output port's name without being on that port would
+# be written out as the port. Databases stitched before the tie net was
+# renamed have one (scan_out[0] on the tie-low cell).
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net eq "NULL" || $net eq [$bterm getNet]} continue
+  $net rename "[$bterm getName]_tie"
+  puts "Renamed net [$bterm getName], which is not on its port"
+}
+
 # Final views
 # The database and the DEF are written before extraction, which drops the
 # router's patches.

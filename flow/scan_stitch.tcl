@@ -148,6 +148,12 @@ proc scan_out_free {bterm} {
   set net [$bterm getNet]
   if {$net eq "NULL"} return
   $bterm disconnect
+
+  # The shared tie net can carry the port's name, and the netlist writer would
+  # then print the tie as the port itself
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename "[$bterm getName]_tie"
+  }
   prune $net
 }
 
