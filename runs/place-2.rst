@@ -33,3 +33,11 @@ utilization              56%       57%
 The hold misses at FF are on the SRAM write-data pins with ideal clocks and
 are for the clock-tree stage to repair. The remaining setup misses sit in
 the same butterfly adder, which is being shortened in the RTL.
+
+place-4 (commit 6412195) takes the last three RTL changes: the product
+rounding adds its low bits in the reduction cycle, the stage-5 and direction
+selects are copied so that no copy drives more than about 34 loads, and the
+weighting output detects saturation from the registered sum. Setup is then
+met at SS with placement parasitics (WNS +6.1 ps, no failing endpoint) at
+57% utilization. The CI run in a fresh clone reproduced the same figures on
+four threads.

@@ -78,8 +78,18 @@ tree. Area is the standard-cell area after the stage.
      - 2,109 after pass 1
      - 14,505
      - ``route-1.rst``
+   * - place-4
+     - 6412195
+     - placement
+     - +6.1
+     - 0
+     - -13
+     - not routed
+     - not routed
+     - 14,244
+     - ``place-2.rst``
    * - cts-2
-     - this record's commit
+     - 4a600ed
      - clock tree
      - -2.0
      - -2.0

@@ -26,6 +26,32 @@ modes = ["func"]
 input_ns = [0.0, 0.376]
 output_ns = [0.0, 0.376]
 
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from core_clk to apb_clk, open while the launching clock is low"
+
+# Clock-domain crossings
+# The APB side forwards each access by a four-phase request and acknowledge,
+# each through a two-flop synchronizer, and holds address and data while the
+# request is high.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.acknowledge", "u_core_rst.stage2"]
+reason = "four-phase request and acknowledge, and the core reset seen by the APB side, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_*", "u_apb_regs.response_*"]
+reason = "access and response held stable while the request or acknowledge is high, taken only after its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted asynchronously and released through reset_sync in their own domain"
+
 # Own macro models
 [[macro]]
 name = "fakeram7_128x64"
