@@ -94,13 +94,17 @@ put_sram $spectrum_ram [expr {$core_left + [width_of $weights_ram] + $weight_cha
 # bank muxes and read capture. Set A (ws0, ws1) is the west column, mirrored
 # so that every pin faces the channel.
 set bank_channel 15.12
+# The lower SRAM of each pair has read-data pins on its top edge. Abutted,
+# they broke M4 spacing to the upper SRAM's obstruction (route-2), so the
+# pairs stand one 2.16 um step apart, which keeps the pins on track.
+set stack_gap 2.16
 set ws_width [width_of [lindex $workspace_rams 0]]
 set ws_height [height_of [lindex $workspace_rams 0]]
 set cluster_left [expr {$column_step * round(($core_left + $core_width / 2 - $ws_width - $bank_channel / 2) / $column_step)}]
 set cluster_east [expr {$cluster_left + $ws_width + $bank_channel}]
 foreach inst $workspace_rams x [list $cluster_left $cluster_left $cluster_east $cluster_east] \
     row {1 2 1 2} orientation {MY MY R0 R0} {
-  put_sram $inst $x [expr {$core_top - $row * $ws_height}] $orientation
+  put_sram $inst $x [expr {$core_top - $row * $ws_height - ($row - 1) * $stack_gap}] $orientation
 }
 
 # Error store at the north-east corner, pins west towards the slicer

@@ -98,3 +98,13 @@ tree. Area is the standard-cell area after the stage.
      - not routed
      - see record
      - ``cts-2.rst``
+   * - route-2
+     - 4a600ed
+     - routed, filled, GDS
+     - +81.8 (extracted)
+     - 0
+     - -40.4 (SS), -28.8 (FF)
+     - 0
+     - 2 (M4 spacing at the stacked SRAMs)
+     - 14,767
+     - ``route-2.rst``
