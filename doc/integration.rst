@@ -19,6 +19,18 @@ the block's registers take the clock leaves 50 ps less for the input paths
 inside the block, and a demapper that captures 50 ps later eats 50 ps of the
 symbol outputs' hold margin.
 
+The arrivals below come from the sign-off timing of the routed design at the
+commit that the README names (run signoff-1). They are estimates until the
+design is signed off.
+
+======  ============================  ============================
+corner  ``core_clk`` mean arrival     ``apb_clk`` mean arrival
+======  ============================  ============================
+SS      271 ps                        58 ps
+TT      208 ps                        44 ps
+FF      174 ps                        37 ps
+======  ============================  ============================
+
 Sources and sinks
 -----------------
 

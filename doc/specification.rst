@@ -451,6 +451,13 @@ gate                on while
                     ``u_err`` interface and clock pins)
 ==================  ==========================================================
 
+Before the tree is built, every gate is moved to the centre of the
+registers that it clocks, so that the distance from the root is carried by
+the balanced tree above the gates rather than by the leaf level below them.
+Each SRAM clock pin is driven by a buffer of its own, fed from the level
+above the nearest leaf of its branch. The tree uses SLVT buffers on M5 and
+above.
+
 Idle macros are stopped by ``ce_in`` (``ren_in``, ``wen_in``), never by a gate
 of their own. Multiplier operand registers hold their value while their unit
 is idle. ``apb_clk`` has its own small tree.

@@ -108,3 +108,13 @@ tree. Area is the standard-cell area after the stage.
      - 2 (M4 spacing at the stacked SRAMs)
      - 14,767
      - ``route-2.rst``
+   * - signoff-1
+     - 4a600ed
+     - sign-off by groups on route-2
+     - -26.7 (sign-off, func, SS)
+     - -370
+     - +1.6
+     - 0
+     - 2
+     - 10,840 (sign-off cell area)
+     - ``signoff-1.rst``
