@@ -53,9 +53,9 @@ pass  violations
 1     2,109
 ====  ==========
 
-The run is not complete at the time of this record, so the final violation
-count, the routed timing and the GDS of the routed database are not yet
-known.
+The run was stopped after the second pass, because the RTL it carried had
+been superseded by the re-pipelined one (route-2), so its final violation
+count, routed timing and GDS were never produced.
 
 The finish stage (fill, final database, DEF, netlist and GDS) was tried on
 the unrouted database of cts-1 to bring up the streaming. It placed 291,058

@@ -47,6 +47,7 @@ Extracted at the finish stage, in the flow's own mode:
 Setup gained 115 ps on global routing, but hold, repaired to +10 ps on
 placement estimates in the tree stage, now misses on the scan inputs' first
 flops, on the sample inputs' load registers and on SRAM write-data pins
-(``u_rx.u_ram/wd_in[60]`` -19.5 ps). These are for an ECO stage that repairs
-hold on the routed database with extracted parasitics and reroutes
-incrementally (``flow/eco.tcl``).
+(``u_rx.u_ram/wd_in[60]`` -19.5 ps). Sign-off's own extraction, in its
+func and shift modes, found hold met (+1.6 ps at FF) but setup short by
+26.7 ps (signoff-1), so the repair that the routed database needs is an ECO
+stage on sign-off's parasitics, which is not written yet.
