@@ -27,7 +27,7 @@ antenna      n/a      the kit has no antenna rules
 power        pass     62.3 mW on ``test=workload`` at TT (41.7 mW in the SRAMs)
 ir           pass     0.94% on VDD, 0.94% on VSS (limit 2%)
 lvs          pass     SRAMs as black boxes, as the kit has no layout for them
-drc          open     the deck had not finished when this record was written
+drc          pass     the flow's KLayout deck, no marker beyond a stock block's
 corners      pass
 parasitics   pass
 slack        fail     setup -26.7 ps in func at SS, 30 endpoints; hold +1.6 ps

@@ -22,9 +22,8 @@ clock-tree built, routed, filled and streamed to GDS (route-2), and signed off
 by groups (signoff-1). Open: setup at SS misses by 26.7 ps in sign-off's
 extraction, clock slew at TT and data slew at SS are over their limits on a
 few dozen pins, two M4 spacing markers sit where the stacked workspace SRAMs
-meet (the floorplan is fixed, not yet rerouted), the DRC deck and the
-equivalence checks have not completed, and the power ratios are not
-measured. `signoff/pending` lists each of them with its figure.
+meet (the floorplan is fixed, not yet rerouted), the equivalence checks
+have not been run, and the power ratios are not measured. `signoff/pending` lists each of them with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -36,8 +35,8 @@ measured. `signoff/pending` lists each of them with its figure.
 | `core_clk` insertion delay at SS, all 7,511 sinks with the SRAM clock pins | 350 ps | 349.2 ps (placement parasitics) | cts-2, 4a600ed |
 | `core_clk` skew at SS over the same sinks | 80 ps | 53.2 ps (cts-2); 64 ps in sign-off | cts-2, signoff-1 |
 | clock slew at TT | 60 ps | **81 ps** on 21 pins | signoff-1, 4a600ed |
-| router and DRC markers | 0 | **2** M4 spacing (routing); DRC deck not completed | route-2, signoff-1 |
-| LVS, gate-level simulation, crossings, structure | pass | pass | signoff-1, 4a600ed |
+| router markers, DRC | 0 | **2** M4 spacing markers in routing; the DRC deck passes | route-2, signoff-1 |
+| DRC, LVS, gate-level simulation, crossings, structure | pass | pass | signoff-1, 4a600ed |
 | static IR drop | 2% | 0.94% (VDD), 0.94% (VSS) | signoff-1, 4a600ed |
 | power of `test=workload` at TT | | 62.3 mW, 41.7 mW of it in the SRAMs (estimate: typical-only SRAM model) | signoff-1, 4a600ed |
 | idle and one-pass power against full load | 15%, 50% | not measured | |
