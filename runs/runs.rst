@@ -118,3 +118,13 @@ tree. Area is the standard-cell area after the stage.
      - 2
      - 10,840 (sign-off cell area)
      - ``signoff-1.rst``
+   * - place-5
+     - d99d8fd
+     - placement (CI, fresh clone)
+     - +6.8
+     - 0
+     - -13
+     - not routed
+     - not routed
+     - 14,254
+     - ``route-2.rst`` (the SRAM pairs stand 2.16 um apart)

@@ -23,13 +23,14 @@ by groups (signoff-1). Open: setup at SS misses by 26.7 ps in sign-off's
 extraction, clock slew at TT and data slew at SS are over their limits on a
 few dozen pins, two M4 spacing markers sit where the stacked workspace SRAMs
 meet (the floorplan is fixed, not yet rerouted), the equivalence checks
-have not been run, and the power ratios are not measured. `signoff/pending` lists each of them with its figure.
+have not been run, and the power ratios are not measured.
+`signoff/pending` lists each of them with its figure.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | block period, three passes, back to back | 7,300 cycles | 7,205 | `test=workload`, 6412195 |
 | latency, last sample to last symbol | 7,800 cycles | 7,208 | `test=rotation`, 6412195 |
-| placed setup WNS at SS (placement parasitics) | -47 ps (5% of the period) | +6.1 ps | place-4, 6412195 |
+| placed setup WNS at SS (placement parasitics) | -47 ps (5% of the period) | +6.8 ps | place-5 (CI), d99d8fd |
 | routed setup WNS, sign-off, func, SS | 0 | **-26.7 ps** (30 endpoints) | signoff-1, 4a600ed |
 | routed hold WNS, sign-off, all modes and corners | 0 | +1.6 ps | signoff-1, 4a600ed |
 | `core_clk` insertion delay at SS, all 7,511 sinks with the SRAM clock pins | 350 ps | 349.2 ps (placement parasitics) | cts-2, 4a600ed |
