@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by engineers outside the
-design, who worked concrete cases through it. Every finding below held for
-the plan as first written, and the plan was changed as stated. A second
-reading of the plan found the cases S1 to S4. The last column names the test
+The plan was reviewed against the requirements by working concrete cases
+through it. Every finding below held for the plan as first written, and the
+plan was changed as stated. A second reading of the plan found the cases S1
+to S4. The last column names the test
 or run that covers each fix.
 
 Findings
