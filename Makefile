@@ -15,7 +15,7 @@ rtl_files := $(if $(RTL),$(abspath $(RTL)),$(shell python3 -c 'import json; prin
 sdc_files := $(wildcard constraints/*.sdc)
 openroad := env BUILD_DIR=$(build_dir) THREADS=$(THREADS) openroad -no_init -no_splash -exit
 
-.PHONY: all synth floorplan place cts route final gds ci-flow FORCE
+.PHONY: all synth floorplan place cts groute route eco final gds ci-flow FORCE
 all: place
 
 $(build_dir)/logs:
@@ -67,23 +67,32 @@ place: $(build_dir)/place.odb
 # Clock tree and routing
 $(eval $(call stage,cts,$(build_dir)/place.odb,flow/cts.tcl))
 
-# Detailed routing runs on 8 threads unless THREADS is given
+# Routing stages run on 8 threads unless THREADS is given
 route_threads := $(if $(filter file,$(origin THREADS)),8,$(THREADS))
 
-$(build_dir)/route.inputs: $(build_dir)/cts.odb FORCE | $(build_dir)/logs
-	@echo '$(route_threads)' | flow/stamp.sh $@ $(build_dir)/cts.odb flow/route.tcl flow/kit.tcl $(sdc_files)
+# stage_threads(NAME, previous output, scripts, threads, log pattern)
+define stage_threads
+$(build_dir)/$(1).inputs: $(2) FORCE | $(build_dir)/logs
+	@echo '$(4)' | flow/stamp.sh $$@ $(2) $(3) flow/kit.tcl $(sdc_files)
 
-$(build_dir)/route.odb: $(build_dir)/route.inputs
-	env BUILD_DIR=$(build_dir) THREADS=$(route_threads) openroad -no_init -no_splash -exit flow/route.tcl 2>&1 \
-	  | tee $(build_dir)/logs/route.log | grep -E '^(Error|\[ERROR|Wrote|Global-route timing|Routed with)' || true
-	@test -f $@ -a $@ -nt $< || { tail -n 20 $(build_dir)/logs/route.log; echo "route: no database written"; exit 1; }
+$(build_dir)/$(1).odb: $(build_dir)/$(1).inputs
+	env BUILD_DIR=$(build_dir) THREADS=$(4) openroad -no_init -no_splash -exit flow/$(1).tcl 2>&1 \
+	  | tee $(build_dir)/logs/$(1).log | grep -E '^(Error|\[ERROR|Wrote|ECO|Routed|$(5))' || true
+	@test -f $$@ -a $$@ -nt $$< || { tail -n 20 $(build_dir)/logs/$(1).log; echo "$(1): no database written"; exit 1; }
+endef
+
+$(eval $(call stage_threads,groute,$(build_dir)/cts.odb,flow/groute.tcl flow/extract.tcl,$(route_threads),Global-route|Repaired))
+$(eval $(call stage_threads,route,$(build_dir)/groute.odb,flow/route.tcl,$(route_threads),Routed))
+$(eval $(call stage_threads,eco,$(build_dir)/route.odb,flow/eco.tcl flow/extract.tcl,$(route_threads),Routed timing|ECO timing))
 
 cts: $(build_dir)/cts.odb
+groute: $(build_dir)/groute.odb
 route: $(build_dir)/route.odb
+eco: $(build_dir)/eco.odb
 
 # Fill, final database, netlist and GDS
-$(build_dir)/finish.inputs: $(build_dir)/route.odb FORCE | $(build_dir)/logs
-	@echo '$(THREADS)' | flow/stamp.sh $@ $(build_dir)/route.odb flow/finish.tcl flow/kit.tcl $(sdc_files)
+$(build_dir)/finish.inputs: $(build_dir)/eco.odb FORCE | $(build_dir)/logs
+	@echo '$(THREADS)' | flow/stamp.sh $@ $(build_dir)/eco.odb flow/finish.tcl flow/extract.tcl flow/kit.tcl $(sdc_files)
 
 $(build_dir)/6_final.odb $(build_dir)/6_final.gds &: $(build_dir)/finish.inputs
 	$(openroad) flow/finish.tcl 2>&1 | tee $(build_dir)/logs/finish.log | grep -E '^(Error|\[ERROR|Wrote|Final timing)' || true
@@ -100,7 +109,7 @@ ci-flow: $(build_dir)/place.odb
 	for mode in func shift flow; do SIGNOFF_MODE=$$mode $(openroad) scripts/flow/check_sdc.tcl; done
 	$(openroad) scripts/flow/check_macros.tcl
 	$(openroad) scripts/flow/check_supply.tcl
-	$(openroad) scripts/flow/check_floorplan.tcl
+	CHECK_DB=$(final_odb) $(openroad) scripts/flow/check_floorplan.tcl
 
 # Model, unit benches and the top-level testbench
 .PHONY: model-check unit bench signoff-function early checks-placed ci
@@ -140,3 +149,35 @@ checks-scan: $(build_dir)/place.odb
 	bash scripts/checks/scan_shift.sh $(build_dir)/place.odb
 
 ci: model-check signoff-function ci-flow early checks-placed
+
+# Sign-off
+# The whole command on the final design, recorded in runs/signoff.csv, then
+# every own check. Each check runs whatever the others gave, and the target
+# fails if any of them failed.
+final_odb := $(build_dir)/6_final.odb
+own_checks := checks-final checks-clock-final checks-floorplan checks-scan-final xprop power-ratios operand-toggles
+
+.PHONY: signoff own-checks $(own_checks)
+signoff: $(build_dir)/6_final.gds
+	status=0; \
+	signoff run signoff/ibdfe.toml --record || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(own_checks)
+
+checks-final: $(final_odb)
+	ODB=$(final_odb) $(openroad) scripts/checks/gated_flops.tcl
+	ODB=$(final_odb) $(openroad) scripts/checks/slvt_share.tcl
+
+checks-clock-final: $(final_odb)
+	ODB=$(final_odb) SPEF=$(build_dir)/6_final.spef $(openroad) scripts/checks/clock_tree.tcl
+
+checks-floorplan: $(final_odb)
+	CHECK_DB=$(final_odb) $(openroad) scripts/flow/check_floorplan.tcl
+
+checks-scan-final: $(final_odb)
+	bash scripts/checks/scan_shift.sh $(final_odb)
+
+xprop:
+	bash tests/xprop/run_xprop.sh

@@ -109,9 +109,11 @@ proc net_driver_location {net} {
 # SRAM clock pins back on their branches
 # The workspace SRAMs go on the read-capture branch (u_cg_wsrd), the others on
 # the memory-interface branch (u_cg_mem). Each pin gets a buffer of its own,
-# placed beside it and fed from the net above the nearest leaf. Hung on the
+# placed beside it and fed from two levels above the nearest leaf. Hung on the
 # leaf itself, an SRAM came 30 to 50 ps after that leaf's registers, because
-# its pin is large and up to 28 um away.
+# its pin is large and up to 28 um away. Fed from one level above, the two
+# workspace SRAMs that lie 30 um from any leaf came 365 ps after the clock at
+# SS, against 350 allowed.
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]
@@ -140,6 +142,11 @@ foreach iterm $macro_clock_pins {
     if {[$candidate isOutputSignal]} { set leaf_driver [$candidate getInst] }
   }
   set feed [[$leaf_driver findITerm A] getNet]
+  foreach candidate [$feed getITerms] {
+    if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+      set feed [[[$candidate getInst] findITerm A] getNet]
+    }
+  }
   set name "[$inst getName]_$pin_name"
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
   set branch [odb::dbNet_create $block clknet_sram_$name]

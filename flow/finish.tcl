@@ -1,7 +1,8 @@
 # Fill, final database, netlist and GDS
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/extract.tcl
 
-load_stage route
+load_stage eco
 set ::clock_tree_built 1
 read_constraints
 
@@ -82,14 +83,9 @@ exec klayout -zz \
 puts "Wrote $final_gds"
 
 # Timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_routed $build_dir/6_final.spef
+report_corners "Final timing"
 set report_file $build_dir/final_timing.rpt
-foreach corner {ss ff} {
-  puts [format "Final timing at %s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
-}
 report_checks -path_delay max -corner ss -group_path_count 5 -format end > $report_file
 report_checks -path_delay max -corner ss -digits 1 >> $report_file
 report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $report_file

@@ -1,43 +1,49 @@
-# Global and detailed routing
+# Detailed routing
 source [file dirname [info script]]/kit.tcl
 
-load_stage cts
+load_stage groute
 set ::clock_tree_built 1
 read_constraints
-wire_parasitics
-apply_dont_use
-
-# Layers
-# M8 and M9 belong to the top level, so nothing of ours goes above M7. Clock
-# nets stay on M5 to M7, as the tree was estimated.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
 
-# Global route
-set congestion_report $build_dir/route_congestion.rpt
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
-report_wire_length -net * -global_route -summary
-
-# Timing on global-route parasitics
-estimate_parasitics -global_routing
-foreach corner {ss ff} {
-  puts [format "Global-route timing at %s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps" $corner \
-    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+# Wide clock nets
+# On the first routed run, leaf nets spanning 75 to 90 um from their buffer
+# reached 81 ps of slew at TT at their far registers (60 allowed), almost all
+# of it in the wire's resistance. Every clock net that spans more than 40 um
+# is drawn at double width and wide-metal spacing, which halves it. The rule
+# is given only now, because incremental global routing stopped on such nets
+# (GRT-0228, 65,450 tracks of usage on one edge).
+create_ndr -name clock_wide \
+  -width {M5 0.048 M6 0.064 M7 0.064} \
+  -spacing {M5 0.072 M6 0.072 M7 0.072}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [lrange [$iterm getAvgXY] 1 2]
+    } else {
+      lappend sinks [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  if {$driver eq ""} continue
+  lassign $driver driver_x driver_y
+  set span 0
+  foreach sink $sinks {
+    lassign $sink x y
+    set span [expr {max($span, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$span > 40 * $dbu} {
+    assign_ndr -ndr clock_wide -net [$net getName]
+    incr wide_nets
+  }
 }
+puts "Clock nets at double width: $wide_nets"
 
-# Antennas, where the technology has rules (ASAP7 has none)
-set antenna_rules 0
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer hasDefaultAntennaRule]} { incr antenna_rules }
-}
-if {$antenna_rules > 0} {
-  repair_antennas -iterations 5
-} else {
-  puts "Antenna repair skipped: no antenna rules in the technology"
-}
-
-# Detailed route
 set violations_report $build_dir/route_drc.rpt
 detailed_route \
   -output_drc $violations_report \

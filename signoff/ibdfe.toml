@@ -1,10 +1,14 @@
 include = "signoff/ibdfe.limits.toml"
 design = "design.json"
 
+# The flow's build folder; -D flow=FOLDER judges another build of it
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 # Modes
 [[mode]]

@@ -1,6 +1,7 @@
 # Clock tree of core_clk at SS and FF in func and shift, from a database (ODB)
 # Usage: ODB=build/flow/cts.odb [MAX_INSERTION_PS=350] [MAX_SKEW_PS=80] openroad -no_init -exit scripts/checks/clock_tree.tcl
-# EXTRA_SDC=FILE adds constraints after the project's, such as a clock slew limit.
+# EXTRA_SDC=FILE adds constraints after the project's, such as a clock slew limit. SPEF=FILE
+# gives a routed database's parasitics, which are otherwise extracted here.
 
 if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
   puts "FAIL clock_tree: no database (set ODB)"
@@ -60,9 +61,11 @@ set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+if {$routed && [info exists ::env(SPEF)]} {
+  foreach corner {ss ff} { read_spef -corner $corner $::env(SPEF) }
+} elseif {$routed} {
+  source [file dirname $script]/../../flow/extract.tcl
+  extract_routed [file join [file dirname $::env(ODB)] clock_tree_$mode.spef]
 } else {
   wire_parasitics
   set_wire_rc -clock -layer M5

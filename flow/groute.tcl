@@ -1,0 +1,62 @@
+# Global routing and timing repair on its parasitics
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/extract.tcl
+
+load_stage cts
+set ::clock_tree_built 1
+read_constraints
+wire_parasitics
+apply_dont_use
+
+# Layers
+# M8 and M9 belong to the top level, so nothing of ours goes above M7. Clock
+# nets stay on M5 to M7, as the tree was estimated.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Global route
+set congestion_report $build_dir/route_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+report_wire_length -net * -global_route -summary
+estimate_parasitics -global_routing
+report_corners "Global-route timing"
+puts "Global-route design rules: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
+set report_file $build_dir/groute_timing.rpt
+report_checks -path_delay max -corner ss -group_path_count 10 -format end > $report_file
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
+
+# Repair on global-route parasitics
+# The margins cover the step from global-route estimates to extraction, which
+# was 7 ps of setup and a few ps of hold on the first routed run.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 75
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/route_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_corners "Repaired global-route timing"
+report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
+report_checks -path_delay min -corner ff -digits 1 >> $report_file
+puts "Repaired design rules: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
+
+# Antennas, where the technology has rules (ASAP7 has none)
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer hasDefaultAntennaRule]} { incr antenna_rules }
+}
+if {$antenna_rules > 0} {
+  repair_antennas -iterations 5
+} else {
+  puts "Antenna repair skipped: no antenna rules in the technology"
+}
+
+write_stage groute
