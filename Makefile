@@ -181,3 +181,13 @@ checks-scan-final: $(final_odb)
 
 xprop:
 	bash tests/xprop/run_xprop.sh
+
+# Own checks of the final netlist at TT: power ratios and idle multiplier operands
+NETLIST ?= $(build_dir)/6_final.v
+SPEF ?= $(build_dir)/6_final.spef
+
+power-ratios:
+	THREADS=$(THREADS) bash scripts/checks/power_ratios.sh $(NETLIST) $(SPEF)
+
+operand-toggles:
+	THREADS=$(THREADS) bash scripts/checks/operand_toggles.sh $(NETLIST)
