@@ -454,9 +454,9 @@ gate                on while
 Before the tree is built, every gate is moved to the centre of the
 registers that it clocks, so that the distance from the root is carried by
 the balanced tree above the gates rather than by the leaf level below them.
-Each SRAM clock pin is driven by a buffer of its own, fed from the level
-above the nearest leaf of its branch. The tree uses SLVT buffers on M5 and
-above.
+Each SRAM clock pin is driven by a buffer of its own, fed from two levels
+above the nearest leaf of its branch, because the buffer and the large pin
+add about one level's delay. The tree uses SLVT buffers on M5 and above.
 
 Idle macros are stopped by ``ce_in`` (``ren_in``, ``wen_in``), never by a gate
 of their own. Multiplier operand registers hold their value while their unit
@@ -528,10 +528,16 @@ holds the weighting's memory interface and the hold buffers on the SRAM
 inputs. The four workspace macros form two stacked pairs in the middle of
 the north edge around a 15.1 um channel for the bank muxes and read capture,
 with set A (the west pair) mirrored so that every pin faces the channel.
+The two SRAMs of a pair stand 2.16 um apart, since a lower SRAM's top-edge
+pin cannot be reached within M4 spacing of an SRAM stacked flush on it.
 ``u_err`` stands in the north-east corner with its pins facing west towards
 the slicer. Every SRAM keeps a 2 um halo free of rows.
 
-The outline is fixed at RTL freeze from the run that freezes it.
+The RTL is frozen at the sources of commit 6412195, and the outline with
+it, from route-3: a die of 198.72 x 133.92 um (26,612.6 um2) around a core
+of 194.4 x 129.6 um (25,194.2 um2, aspect 1.50), which the synthesized
+cells and the SRAMs fill to 54% at the floorplan. After the freeze an RTL
+change needs a reason from a report, a review or a failing test.
 
 Threshold voltage
 -----------------

@@ -31,19 +31,6 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Wide clock nets off their rule
-# Incremental global routing stops on nets with a non-default rule
-# (GRT-0228), so the rule comes off for it and goes back before the detailed
-# route.
-set wide_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend wide_nets [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-
 # Repair
 # The resizer estimates the nets it touches from their Steiner trees and
 # keeps the extracted figures for the rest.
@@ -84,10 +71,6 @@ foreach inst $moved {
 puts "ECO: [dict size $touched] nets on new or resized cells"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 global_connect
-foreach entry $wide_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
