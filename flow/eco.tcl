@@ -17,10 +17,15 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "Routed design rules: $slew_misses slew, $cap_misses capacitance misses"
 
+# Extraction drops the router's patches, so an unchanged design is passed on
+# as the routed database itself, and a repaired one is written before its
+# own extraction.
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
     && $slew_misses == 0 && $cap_misses == 0} {
   puts "ECO: nothing to repair"
-  write_stage eco
+  file copy -force $build_dir/route.odb $build_dir/eco.odb
+  file mtime $build_dir/eco.odb [clock seconds]
+  puts "Wrote $build_dir/eco.odb"
   exit
 }
 
@@ -86,8 +91,8 @@ if {[file exists $violations_report]} {
   close $stream
 }
 puts "Routed with $violation_count violations (details in $violations_report)"
+write_stage eco
 
 extract_routed $build_dir/eco.spef
 report_corners "ECO timing"
 puts "ECO design rules: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
-write_stage eco
