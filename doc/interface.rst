@@ -109,26 +109,26 @@ Registers
 All registers are 32 bits at word-aligned byte addresses. Fields not listed
 read as zero.
 
-=======  ==============  ======  ========  ====================================
-offset   name            access  reset     fields
-=======  ==============  ======  ========  ====================================
-0x000    ``PASSES``      RW      3         1:0 pass count, 1 to 3
-0x004    ``MODULATION``  RW      1         1:0 data modulation: 0 pi/2-BPSK,
-                                           1 QPSK, 2 16-QAM
-0x008    ``FB_SCALE2``   RW      16384     15:0 feedback scale of pass 2,
-                                           unsigned Q2.14, 0 to 16384
-0x00C    ``FB_SCALE3``   RW      16384     15:0 feedback scale of pass 3
-0x010    ``TAPS``        RW      0         15:0 tap c1, 31:16 tap c2, signed
-                                           Q2.14
-0x014    ``CONTROL``     W       --        0: write 1 to clear ``BLOCK_COUNT``;
-                                           reads as 0
-0x018    ``STATUS``      R       0         0 block in flight, 1 weights
-                                           loaded, 2 weight load under way,
-                                           3 next block loading or loaded,
-                                           5:4 current pass (0 when idle)
-0x01C    ``BLOCK_COUNT`` R       0         blocks whose last symbol has left,
-                                           mod 2^32
-=======  ==============  ======  ========  ====================================
+=======  ================  ======  ========  ====================================
+offset   name              access  reset     fields
+=======  ================  ======  ========  ====================================
+0x000    ``PASSES``        RW      3         1:0 pass count, 1 to 3
+0x004    ``MODULATION``    RW      1         1:0 data modulation: 0 pi/2-BPSK,
+                                             1 QPSK, 2 16-QAM
+0x008    ``FB_SCALE2``     RW      16384     15:0 feedback scale of pass 2,
+                                             unsigned Q2.14, 0 to 16384
+0x00C    ``FB_SCALE3``     RW      16384     15:0 feedback scale of pass 3
+0x010    ``TAPS``          RW      0         15:0 tap c1, 31:16 tap c2, signed
+                                             Q2.14
+0x014    ``CONTROL``       W       --        0: write 1 to clear ``BLOCK_COUNT``;
+                                             reads as 0
+0x018    ``STATUS``        R       0         0 block in flight, 1 weights
+                                             loaded, 2 weight load under way,
+                                             3 next block loading or loaded,
+                                             5:4 current pass (0 when idle)
+0x01C    ``BLOCK_COUNT``   R       0         blocks whose last symbol has left,
+                                             mod 2^32
+=======  ================  ======  ========  ====================================
 
 An access completes with ``apb_pslverr`` high, and changes nothing, when it
 is a write of a value out of range (the whole 32-bit word counts, so

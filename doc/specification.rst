@@ -353,27 +353,27 @@ asked for in cycle ``t`` reaches the macro in cycle ``t + 1``.
 Module boundaries
 -----------------
 
-=============  ==============================================================
-module         role
-=============  ==============================================================
-``ibdfe``      top: ports, clock gates, reset synchronizers, macro wrappers,
-               the ``u_wt`` port mux
-``stream_in``  sample and weight ports, admission, sample words to set A,
-               weight words to ``u_wt``
-``stream_out`` symbol FIFO, two symbols a beat, ``symbols_last``, credit
-``fft_engine`` stage and address sequencing, staging register, write pairing;
-               contains ``fft_butterfly`` and ``twiddle_gen``
-``ws_ports``   logical word requests to the four workspace macros, bank mux,
-               read capture, write register, one-request-per-macro assertion
-``weighting``  bin sequencing, ``u_rx`` and ``u_wt`` access; contains
-               ``weight_lane`` x ``LANES``
-``slicer``     symbol sequencing, ``u_err`` access, credit; contains
-               ``slicer_lane`` x ``LANES``
-``sequencer``  phases, passes, shadow copy, start pulses, gate enables,
-               status
-``apb_regs``   APB slave on ``apb_clk``, four-phase crossing, registers on
-               ``core_clk``
-=============  ==============================================================
+===============  ==============================================================
+module           role
+===============  ==============================================================
+``ibdfe``        top: ports, clock gates, reset synchronizers, macro wrappers,
+                 the ``u_wt`` port mux
+``stream_in``    sample and weight ports, admission, sample words to set A,
+                 weight words to ``u_wt``
+``stream_out``   symbol FIFO, two symbols a beat, ``symbols_last``, credit
+``fft_engine``   stage and address sequencing, staging register, write pairing;
+                 contains ``fft_butterfly`` and ``twiddle_gen``
+``ws_ports``     logical word requests to the four workspace macros, bank mux,
+                 read capture, write register, one-request-per-macro assertion
+``weighting``    bin sequencing, ``u_rx`` and ``u_wt`` access; contains
+                 ``weight_lane`` x ``LANES``
+``slicer``       symbol sequencing, ``u_err`` access, credit; contains
+                 ``slicer_lane`` x ``LANES``
+``sequencer``    phases, passes, shadow copy, start pulses, gate enables,
+                 status
+``apb_regs``     APB slave on ``apb_clk``, four-phase crossing, registers on
+                 ``core_clk``
+===============  ==============================================================
 
 Each client of ``ws_ports`` (sample load, transform, weighting, slicer)
 presents up to two reads and two writes a cycle as logical word indices
@@ -475,19 +475,19 @@ and 13,420 um2 including the SRAMs' Liberty area.
 The table gives each unit's generic cell count (Yosys ``synth`` with the
 hierarchy kept, before mapping) and its flops in the mapped netlist.
 
-======================  ============  =====  ====================================
-unit                    generic cells flops  clock
-======================  ============  =====  ====================================
-transform               34,681        2,736  ``u_cg_fft``
-workspace ports         3,568         286    ``u_cg_wsrd``, ``u_cg_wswr``
-weighting               19,317        2,007  lane, feedback and memory gates
-slicer                  5,488         1,007  lane, predictor and memory gates
-stream ports            4,079         1,382  ``u_cg_sin``, ``u_cg_win``,
-                                             ``u_cg_sout``, free clock
-sequencer, registers    802           303    ``u_cg_reg``, free clocks
-reset synchronizers     6             4      free clocks
-total                   67,969        7,728
-======================  ============  =====  ====================================
+======================  ==============  =====  ====================================
+unit                    generic cells   flops  clock
+======================  ==============  =====  ====================================
+transform               34,681          2,736  ``u_cg_fft``
+workspace ports         3,568           286    ``u_cg_wsrd``, ``u_cg_wswr``
+weighting               19,317          2,007  lane, feedback and memory gates
+slicer                  5,488           1,007  lane, predictor and memory gates
+stream ports            4,079           1,382  ``u_cg_sin``, ``u_cg_win``,
+                                               ``u_cg_sout``, free clock
+sequencer, registers    802             303    ``u_cg_reg``, free clocks
+reset synchronizers     6               4      free clocks
+total                   67,969          7,728
+======================  ==============  =====  ====================================
 
 The transform and the weighting are over their planned 19,000 and 13,000
 cells because every product is built from registered 8 x 8 partial products,

@@ -396,3 +396,36 @@ reset                                      cycles, well inside a 16-cycle
                                            in that first cycle
 =========================================  ==================================
 
+
+Gate-level power and operand activity
+-------------------------------------
+
+``scripts/checks/power_ratios.sh`` and ``scripts/checks/operand_toggles.sh``
+run ``test=idle``, ``test=onepass`` and ``test=workload`` on the final
+netlist in Verilator, with cell models made from the TT Liberty files, the
+clock gate model and the SRAM models. Each test runs once to pass and to
+report its window, and once more to write a VCD of that window alone. The
+windows are 20,000 idle cycles after reset, configuration and the weight
+load, three whole 8,650-cycle one-pass slots (a block and its gap each), and
+full load from the first to the last ``symbols_last``.
+
+OpenROAD's ``report_power`` at TT reads each VCD with the final SPEF.
+Standard-cell power is the total without the seven SRAMs, and idle and
+one-pass power must stay under 15% and 50% of full load. The operand check
+takes the idle condition of every multiplier group from the RTL's
+assertions (the group's clock gate closed, or none of its load flags set)
+and fails on any change of an operand register on an idle ``core_clk`` edge
+in ``test=idle`` and ``test=onepass``.
+
+==============================  ==================  ==================
+figure (eco-2, TT)              measured            limit
+==============================  ==================  ==================
+full load, standard cells       21.325 mW
+idle, standard cells            1.421 mW (6.7%)     15% of full load
+one-pass, standard cells        6.745 mW (31.6%)    50% of full load
+operand bits watched            821
+operand changes while idle      0                   0
+==============================  ==================  ==================
+
+The activity comes from a zero-delay simulation, so glitch power is left
+out, and the SRAMs' share rests on their typical-only views.

@@ -128,3 +128,63 @@ tree. Area is the standard-cell area after the stage.
      - not routed
      - 14,254
      - ``route-2.rst`` (the SRAM pairs stand 2.16 um apart)
+   * - eco-1
+     - 4a600ed (route-2's database)
+     - ECO trial, detailed route stopped
+     - -26.7 (read back), +10.2 repaired before routing
+     - -370
+     - +4.9 (FF)
+     - not rerouted
+     - 824,312 at 30% of the first pass
+     - see record
+     - ``eco-1.rst``
+   * - cts-3
+     - ad602b0
+     - clock tree
+     - +2.9
+     - 0
+     - +13.6
+     - not routed
+     - not routed
+     - 14,725
+     - ``route-3.rst``
+   * - groute-3
+     - ad602b0
+     - global route with repair
+     - -60.5 before, -8.2 after repair
+     - -1,107 / -8.2
+     - +10.0
+     - 0
+     - not routed
+     - see record
+     - ``route-3.rst``
+   * - route-3a
+     - ad602b0
+     - detailed route with wide clock nets, killed (out of memory)
+     - see record
+     - see record
+     - see record
+     - 0
+     - 189 after pass 10
+     - see record
+     - ``route-3.rst``
+   * - route-3b
+     - ad602b0
+     - detailed route
+     - -5.6 (extracted)
+     - -5.6
+     - -0.9
+     - 0
+     - 0
+     - see record
+     - ``route-3.rst``
+   * - eco-2
+     - ad602b0
+     - ECO, routed again, filled, GDS
+     - -1.1 (extracted)
+     - -1.1
+     - +2.8
+     - 0
+     - 0
+     - 14,757
+     - ``route-3.rst``

@@ -7,16 +7,16 @@ synthesis may map to. With RVT offered, ABC mapped about two thirds of the
 logic to RVT, which is about a fifth slower than LVT at SS. The requirements
 cap SLVT at 25% of cells and leave LVT open.
 
-=========================  ==============  ==============
-figure                     LVT, RVT, SLVT  LVT, SLVT
-=========================  ==============  ==============
-synthesized cells          73,183          73,092
-placed setup WNS at SS     -173.2 ps       -146.1 ps
-placed setup TNS at SS     -46,743 ps      -28,803 ps
-placed hold WNS at FF      -10.1 ps        -12.9 ps
-SLVT share after placement 10.5%           7.0%
-cell area after placement  14,091 um2      13,906 um2
-=========================  ==============  ==============
+===========================  ==============  ==============
+figure                       LVT, RVT, SLVT  LVT, SLVT
+===========================  ==============  ==============
+synthesized cells            73,183          73,092
+placed setup WNS at SS       -173.2 ps       -146.1 ps
+placed setup TNS at SS       -46,743 ps      -28,803 ps
+placed hold WNS at FF        -10.1 ps        -12.9 ps
+SLVT share after placement   10.5%           7.0%
+cell area after placement    14,091 um2      13,906 um2
+===========================  ==============  ==============
 
 .. code-block:: text
 
