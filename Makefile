@@ -109,7 +109,7 @@ ci-flow: $(build_dir)/place.odb
 	for mode in func shift flow; do SIGNOFF_MODE=$$mode $(openroad) scripts/flow/check_sdc.tcl; done
 	$(openroad) scripts/flow/check_macros.tcl
 	$(openroad) scripts/flow/check_supply.tcl
-	CHECK_DB=$(final_odb) $(openroad) scripts/flow/check_floorplan.tcl
+	$(openroad) scripts/flow/check_floorplan.tcl
 
 # Model, unit benches and the top-level testbench
 .PHONY: model-check unit bench signoff-function early checks-placed ci
@@ -160,7 +160,7 @@ own_checks := checks-final checks-clock-final checks-floorplan checks-scan-final
 .PHONY: signoff own-checks $(own_checks)
 signoff: $(build_dir)/6_final.gds
 	status=0; \
-	signoff run signoff/ibdfe.toml --record || status=1; \
+	signoff run signoff/ibdfe.toml --record -D flow=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
