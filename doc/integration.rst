@@ -20,15 +20,15 @@ inside the block, and a demapper that captures 50 ps later eats 50 ps of the
 symbol outputs' hold margin.
 
 The arrivals below come from the sign-off timing of the routed design at the
-commit that the README names (run signoff-1). They are estimates until the
+commit that the README names (run signoff-2). They are estimates until the
 design is signed off.
 
 ======  ============================  ============================
 corner  ``core_clk`` mean arrival     ``apb_clk`` mean arrival
 ======  ============================  ============================
-SS      271 ps                        58 ps
-TT      208 ps                        44 ps
-FF      174 ps                        37 ps
+SS      264 ps                        58 ps
+TT      203 ps                        44 ps
+FF      169 ps                        37 ps
 ======  ============================  ============================
 
 Sources and sinks

@@ -169,7 +169,7 @@ tree. Area is the standard-cell area after the stage.
      - see record
      - ``route-3.rst``
    * - route-3b
-     - ad602b0
+     - 8f38b3b
      - detailed route
      - -5.6 (extracted)
      - -5.6
@@ -179,7 +179,7 @@ tree. Area is the standard-cell area after the stage.
      - see record
      - ``route-3.rst``
    * - eco-2
-     - ad602b0
+     - 1382507
      - ECO, routed again, filled, GDS
      - -1.1 (extracted)
      - -1.1
@@ -188,3 +188,13 @@ tree. Area is the standard-cell area after the stage.
      - 0
      - 14,757
      - ``route-3.rst``
+   * - signoff-2
+     - 1382507
+     - whole sign-off run on eco-2, recorded
+     - -1.1 (sign-off, func, SS)
+     - -1.1
+     - +4.7
+     - 0
+     - 0
+     - 10,830 (sign-off cell area)
+     - ``signoff-2.rst``

@@ -10,46 +10,59 @@ received spectrum, the weights and the previous pass's errors.
 
 ![placement](runs/place.png)
 
-The picture is the routed design of route-2, drawn by cell (macros dark grey; registers coloured by
-unit: transform red, workspace ports orange, weighting green, slicer blue,
-stream ports purple, control brown; combinational cells grey).
+The picture is the routed design of eco-2 (commit 1382507), drawn by
+cell (macros dark grey; registers coloured by unit: transform red, workspace
+ports orange, weighting green, slicer blue, stream ports purple, control
+brown; combinational cells grey).
 
 ## Status
 
-The design is **not signed off**. The RTL, the model and the testbench are
-complete and pass, and the RTL is not frozen yet. The design has been placed,
-clock-tree built, routed, filled and streamed to GDS (route-2), and signed off
-by groups (signoff-1). Open: setup at SS misses by 26.7 ps in sign-off's
-extraction, clock slew at TT and data slew at SS are over their limits on a
-few dozen pins, two M4 spacing markers sit where the stacked workspace SRAMs
-meet (the floorplan is fixed, not yet rerouted), the equivalence checks
-have not been run, and the power ratios are not measured.
-`signoff/pending` lists each of them with its figure.
+The design is **not signed off**. The RTL is frozen (the specification gives
+the outline with it). The flow runs from the RTL to a routed, filled GDS
+with no router marker, and one whole sign-off run in both modes
+(signoff-2, `runs/signoff.csv`) ended SIGNOFF OPEN: 26 checks passed, and
+setup and clock slew stay open. With the own checks, three items are open,
+each in `signoff/pending` with its figure:
+
+- setup at SS misses by 1.1 ps on one endpoint, from a workspace
+  read-capture register to the butterfly;
+- clock slew at TT is 94.8 ps on 27 of 7,583 clock pins (limit 60), on leaf
+  nets that span up to 90 um;
+- the own clock-tree check reads 89.5 ps of skew at SS (limit 80), because
+  the SRAM clock pins of `u_cg_mem` come 35 ps before the mean.
+
+All three want the next clock tree (shorter leaves, SRAM feed chosen from
+arrival, an earlier read-capture branch); the run records say why.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block period, three passes, back to back | 7,300 cycles | 7,205 | `test=workload`, 6412195 |
-| latency, last sample to last symbol | 7,800 cycles | 7,208 | `test=rotation`, 6412195 |
-| placed setup WNS at SS (placement parasitics) | -47 ps (5% of the period) | +6.8 ps | place-5 (CI), d99d8fd |
-| routed setup WNS, sign-off, func, SS | 0 | **-26.7 ps** (30 endpoints) | signoff-1, 4a600ed |
-| routed hold WNS, sign-off, all modes and corners | 0 | +1.6 ps | signoff-1, 4a600ed |
-| `core_clk` insertion delay at SS, all 7,511 sinks with the SRAM clock pins | 350 ps | 349.2 ps (placement parasitics) | cts-2, 4a600ed |
-| `core_clk` skew at SS over the same sinks | 80 ps | 53.2 ps (cts-2); 64 ps in sign-off | cts-2, signoff-1 |
-| clock slew at TT | 60 ps | **81 ps** on 21 pins | signoff-1, 4a600ed |
-| router markers, DRC | 0 | **2** M4 spacing markers in routing; the DRC deck passes | route-2, signoff-1 |
-| DRC, LVS, gate-level simulation, crossings, structure | pass | pass | signoff-1, 4a600ed |
-| static IR drop | 2% | 0.94% (VDD), 0.94% (VSS) | signoff-1, 4a600ed |
-| power of `test=workload` at TT | | 62.3 mW, 41.7 mW of it in the SRAMs (estimate: typical-only SRAM model) | signoff-1, 4a600ed |
-| idle and one-pass power against full load | 15%, 50% | not measured | |
-| flops behind clock gates | 90% | 98.5% (7,612 of 7,728) | place-3, 46cfa7c |
-| SLVT share of cells | 25% | 5.1% | place-3, 46cfa7c |
-| outline 3:2 at 54% utilization | 3:2, 54% | die 198.72 x 133.92 um, core 194.4 x 129.6 um (1.50), 53.7% at the floorplan | place-4, 6412195 |
-| scan chains | 16 | 16 of 473 or 474 flops, shift simulation passes | place-4, 48194e6 |
-| RTL coverage, lines and branches | 90%, 90% | 99.6%, 99.0% | `signoff --only coverage`, 6197ee5 |
-| mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 16 of 20 | `signoff --only mutants`, 6197ee5 |
+| block period, three passes, back to back | 7,300 cycles | 7,205 | signoff-2, 1382507 |
+| latency, last sample to last symbol | 7,800 cycles | 7,208 | signoff-2, 1382507 |
+| routed setup WNS, sign-off, every mode and corner | 0 | **-1.1 ps** (1 endpoint, func, SS) | signoff-2, 1382507 |
+| routed hold WNS, sign-off, every mode and corner | 0 | +4.7 ps | signoff-2, 1382507 |
+| clock slew at TT | 60 ps | **94.8 ps** on 27 pins | signoff-2, 1382507 |
+| `core_clk` insertion delay at SS, all 7,511 sinks with the SRAM clock pins | 350 ps | 338.0 ps | eco-2, own check |
+| `core_clk` skew at SS over the same sinks | 80 ps | **89.5 ps** (FF 60.6 ps) | eco-2, own check |
+| data slew, capacitance, fanout | Liberty, SDC | pass | signoff-2 |
+| router markers, DRC, LVS | 0, pass, pass | 0 (router and sign-off's checker), pass (56 of 280 windows), pass (metal traced to the cells' pins; no device extraction on this kit) | eco-2, signoff-2 |
+| gate-level simulation, equivalence (netlist and RTL), crossings, structure | pass | pass (24 runs; both equivalence checks; five crossing items) | signoff-2 |
+| static IR drop | 2% | 0.91% (6.4 mV, estimate) | signoff-2 |
+| power of `test=workload` at TT | | 62.5 mW, 41.7 mW of it in the SRAMs (estimate: typical-only SRAM model) | signoff-2 |
+| standard-cell power, idle and one-pass against full load | 15%, 50% | 6.7% (1.421 of 21.325 mW), 31.6% (6.745 mW) | eco-2, own check |
+| multiplier operand toggles while the unit is idle | 0 | 0 on 821 operand bits (`test=idle`, `test=onepass`) | eco-2, own check |
+| flops behind clock gates | 90% | 98.5% (7,465 of 7,581) | eco-2, own check |
+| SLVT share of cells | 25% | 6.9% (5,693 of 82,201) | eco-2, own check |
+| outline 3:2 at 54% utilization | 3:2, 54% | die 198.72 x 133.92 um (26,612.6 um2), core 194.4 x 129.6 um (1.50), 54.09% at the floorplan | eco-2, own check |
+| pins, macros, chains against the floorplan | pass | pass (349 pins, 7 SRAMs, 16 chains) | eco-2, own check |
+| scan chains | 16 | 16 of 473 or 474 flops, shift simulation passes | eco-2, own check |
+| four-state reset simulation | no unknown control output | pass | own check |
+| RTL coverage, lines and branches | 90%, 90% | 99.6%, 99.0% | signoff-2, also in CI |
+| mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (two control survivors, see the verification plan) | signoff-2, also in CI |
 
-Run names refer to the records in `runs/`. SRAM timing and power rest on the
-kit's typical-only SRAM views (timing derated by 10%), so every figure that
+Run names refer to the records in `runs/`; every figure of eco-2 and
+signoff-2 comes from one build of commit 1382507, whose RTL is that of
+commit 6412195 (later commits change only documents and CI). SRAM timing and power rest on the kit's
+typical-only SRAM views (timing derated by 10%), so every figure that
 includes an SRAM is an estimate.
 
 ## Layout of the repository
@@ -80,8 +93,26 @@ make ci
 ```
 
 runs the model's self-checks and the workspace replay, `signoff run
---only lock,design,bench,mutants`, the flow through placement with its checks
-(unconstrained endpoints, constraints that match nothing, macro legality,
-supply connections, floorplan and scan targets), `signoff run --early` on the
-placed database and the own checks of the placed design. `build/` is where
-everything is built; make it a link to a cache folder if the checkout is small.
+--only lock,design,bench,coverage,mutants`, the flow through placement with
+its checks (unconstrained endpoints, constraints that match nothing, macro
+legality, supply connections, floorplan and scan targets), `signoff run
+--early` on the placed database and the own checks of the placed design.
+`build/` is where everything is built; make it a link to a cache folder if
+the checkout is small.
+
+## Sign-off
+
+```
+make signoff
+```
+
+rebuilds the design from the RTL to the GDS (synthesis, floorplan, scan,
+grid, placement, clock tree, global route with repair, detailed route, the
+post-route ECO and the finish stage, about two hours on eight threads and
+up to 27 GB in detailed routing), runs the whole `signoff` command with
+`--record`, and then the own checks: gated flops and SLVT share, clock
+insertion and skew over all sinks at SS and FF in both modes, floorplan,
+pins and chains, the scan shift simulation, the four-state reset
+simulation, the standard-cell power ratios and the idle operand check. It
+fails if any of them fails. Only SIGNOFF PASS from the command, with every
+own check passing, signs the design off.
