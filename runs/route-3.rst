@@ -2,7 +2,7 @@ route-3: repair at global route, and the post-route ECO
 =======================================================
 
 The flow was run again from the floorplan (commits ad602b0 to 1382507, RTL unchanged
-since 64aaefc), with the workspace pairs 2.16 um apart, the SRAM clock
+since 6412195), with the workspace pairs 2.16 um apart, the SRAM clock
 buffers two levels above their nearest leaf, and the new routing stages.
 
 Clock tree
