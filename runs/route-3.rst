@@ -111,8 +111,37 @@ insertion limit is met, but the skew is not:
      SRAM clock pins (ps): u_err.u_ram/rclk 248, u_err.u_ram/wclk 249, u_rx.u_ram/clk 255, u_wt.u_ram/clk 256, u_ws2.u_ram/clk 321, u_ws0.u_ram/clk 321, u_ws3.u_ram/clk 324, u_ws1.u_ram/clk 324
    clock_tree ff func: core_clk insertion max 221.2 mean 180.7 ps, skew 60.6 ps over 7511 sinks (limits 350, 80): ok
 
-Two levels above their leaf suits the far workspace SRAMs but leaves the
-three SRAMs of ``u_cg_mem`` 35 ps before the mean. The feed level should be
+Arrivals at SS on the final SPEF, grouped by clock gate (read with
+report_arrival in a separate OpenROAD session on the final database), show
+where the skew comes from:
+
+=====================  =====  =====  =====  =====  =================================
+branch                 sinks  min    mean   max    delay buffers above the gate
+=====================  =====  =====  =====  =====  =================================
+``u_cg_mem`` SRAMs     7      248.5  252.5  255.6  none
+``u_cg_mem``           730    263.8  276.0  285.7  none
+``u_cg_sout``          1,121  264.7  268.3  276.6  none
+``u_cg_wlane[0]``      762    264.9  271.8  275.8  none
+``u_cg_wfb``           843    268.3  275.4  280.1  none
+``u_cg_reg``           132    275.3  278.0  280.4  2
+``u_cg_fft``           2,675  278.7  288.2  301.3  none
+``u_cg_sin``           111    280.2  286.5  303.6  3
+ungated registers      37     288.2  297.1  310.5  3
+``u_cg_pred``          398    293.3  295.2  297.6  3
+``u_cg_win``           146    295.1  299.7  302.4  4
+``u_cg_wswr``          142    297.0  302.6  309.2  4
+``u_cg_slane[0]``      262    297.7  305.8  335.1  3
+``u_cg_wsrd``          144    317.5  324.5  338.0  4
+``u_cg_wsrd`` SRAMs    8      320.7  322.5  324.4  4
+=====================  =====  =====  =====  =====  =================================
+
+The tree builder balanced the gates by delay buffers above them on its
+placement estimates, and once routed the three gates behind the shared
+fourth buffer (``u_cg_win``, ``u_cg_wswr``, ``u_cg_wsrd``) come 25 to 50 ps
+after the others. ``u_cg_slane[0]`` has a mean of 306 ps but a far leaf at
+335 ps, the same long leaf nets that break the clock slew. Two levels above
+their leaf suits the far workspace SRAMs but leaves the three SRAMs of
+``u_cg_mem`` 15 ps before their earliest register. The feed level should be
 chosen for each SRAM from its arrival, and the read-capture branch, which
 carries the latest registers, should be pulled in. Sign-off read 94.8 ps of
 clock slew at TT on 27 pins (worst ``u_core_rst.stage2``), against 81 ps on
