@@ -3,7 +3,10 @@ signoff-2: the whole sign-off run on route-3
 
 ``signoff run signoff/ibdfe.toml --record`` was run on the final database
 of eco-2 (``-D flow=`` its build folder), in both modes and at SS, TT and
-FF, together with every own check of ``make signoff``.
+FF, together with every own check of ``make signoff``. The stages were run
+one by one with make: synthesis to global route in one build folder, and
+detailed route, ECO and finish in a copy of it whose stamps name the copy.
+``make signoff`` has not yet been run from a clean checkout in one go.
 
 First attempt
 -------------

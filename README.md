@@ -115,4 +115,6 @@ insertion and skew over all sinks at SS and FF in both modes, floorplan,
 pins and chains, the scan shift simulation, the four-state reset
 simulation, the standard-cell power ratios and the idle operand check. It
 fails if any of them fails. Only SIGNOFF PASS from the command, with every
-own check passing, signs the design off.
+own check passing, signs the design off. The figures above come from its
+stages run one by one (see the signoff-2 record); the target has not yet
+been run from a clean checkout in one go.
