@@ -28,8 +28,9 @@ each in `signoff/pending` with its figure:
   read-capture register to the butterfly;
 - clock slew at TT is 94.8 ps on 27 of 7,583 clock pins (limit 60), on leaf
   nets that span up to 90 um;
-- the own clock-tree check reads 89.5 ps of skew at SS (limit 80), because
-  the SRAM clock pins of `u_cg_mem` come 35 ps before the mean.
+- the own clock-tree check reads 89.5 ps of skew at SS (limit 80), from the
+  SRAM clock pins of `u_cg_mem` at 248 ps to the read-capture registers at
+  338 ps.
 
 All three want the next clock tree (shorter leaves, SRAM feed chosen from
 arrival, an earlier read-capture branch); the run records say why.
@@ -57,13 +58,13 @@ arrival, an earlier read-capture branch); the run records say why.
 | scan chains | 16 | 16 of 473 or 474 flops, shift simulation passes | eco-2, own check |
 | four-state reset simulation | no unknown control output | pass | own check |
 | RTL coverage, lines and branches | 90%, 90% | 99.6%, 99.0% | signoff-2, also in CI |
-| mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (two control survivors, see the verification plan) | signoff-2, also in CI |
+| mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (the survivors are discussed in the verification plan) | signoff-2, also in CI |
 
 Run names refer to the records in `runs/`; every figure of eco-2 and
 signoff-2 comes from one build of commit 1382507, whose RTL is that of
-commit 6412195 (later commits change only documents and CI). SRAM timing and power rest on the kit's
-typical-only SRAM views (timing derated by 10%), so every figure that
-includes an SRAM is an estimate.
+commit 6412195 (later commits change only documents and CI). SRAM timing
+and power rest on the kit's typical-only SRAM views (timing derated by
+10%), so every figure that includes an SRAM is an estimate.
 
 ## Layout of the repository
 
