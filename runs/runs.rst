@@ -198,3 +198,13 @@ tree. Area is the standard-cell area after the stage.
      - 0
      - 10,830 (sign-off cell area)
      - ``signoff-2.rst``
+   * - cts-4
+     - 1382507 with a trial block
+     - clock tree (trial, not in the flow)
+     - +2.9
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - see record
+     - ``cts-4.rst``
