@@ -521,8 +521,7 @@ south edge. The macros stand on the north edge, away from the pin edges.
 The core is sized from the synthesized netlist so that standard cells and
 SRAMs fill 54% of a 3:2 rectangle. The height is a multiple of 2.16 um
 (eight rows), so an SRAM flush with the top edge has its M4 pins on track.
-For 77,856 cells this gives a core of about 190 x 127 um inside a 2.16 um
-margin. ``u_wt`` (84 um tall) stands in the north-west corner, mirrored so
+For 77,856 cells this gives a core of about 190 x 127 um. ``u_wt`` (84 um tall) stands in the north-west corner, mirrored so
 that its pins face east, and ``u_rx`` faces it across a 10.8 um channel that
 holds the weighting's memory interface and the hold buffers on the SRAM
 inputs. The four workspace macros form two stacked pairs in the middle of
@@ -534,9 +533,12 @@ pin cannot be reached within M4 spacing of an SRAM stacked flush on it.
 the slicer. Every SRAM keeps a 2 um halo free of rows.
 
 The RTL is frozen at the sources of commit 6412195, and the outline with
-it, from route-3: a die of 198.72 x 133.92 um (26,612.6 um2) around a core
-of 194.4 x 129.6 um (25,194.2 um2, aspect 1.50), which the synthesized
-cells and the SRAMs fill to 54% at the floorplan. After the freeze an RTL
+it: a core of 194.4 x 129.6 um (25,194.2 um2, aspect 1.50), which the
+synthesized cells and the SRAMs fill to 54% at the floorplan, inside a die
+of 200.88 x 133.92 um (26,901.8 um2). The die is 3:2 as well, because the
+top level places the block by the outline of its abstract. It leaves
+2.16 um (one row pair) above and below the core and 3.24 um at the sides,
+under the specification's bound of 26,950 um2. After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
 Threshold voltage

@@ -40,16 +40,20 @@ foreach rounding {floor ceil} {
     set core_width $width
   }
 }
+# Die: 3:2 like the core, which the top level receives with the abstract.
+# Rows keep 2.16 um (one row pair) above and below the core, and the sides
+# take what the 3:2 die leaves, rounded to the 0.054 um placement site.
 set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.2f%%)" \
+set side_margin [expr {0.054 * round(($aspect * $die_height - $core_width) / 2 / 0.054)}]
+set die_width [expr {$core_width + 2 * $side_margin}]
+puts [format "Cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.2f%%), die %.3f x %.3f um" \
   $cell_area $sram_area $core_width $core_height \
-  [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
+  [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}] $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  -core_area [list $side_margin $margin [expr {$side_margin + $core_width}] [expr {$margin + $core_height}]]
 source $kit/openRoad/make_tracks.tcl
 
 # SRAMs by master
@@ -78,8 +82,8 @@ proc put_sram {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-set core_left $margin
-set core_right [expr {$margin + $core_width}]
+set core_left $side_margin
+set core_right [expr {$side_margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 
 # Weights in the north-west corner, pins east, and the spectrum across the

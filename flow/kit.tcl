@@ -31,9 +31,16 @@ foreach macro $sram_masters {
 }
 
 # Timing views at SS and FF
-# The SRAMs have one typical view, which serves both corners (derated in the SDC).
-define_corners ss ff
-foreach corner {ss ff} kit_corner {SS FF} {
+# The SRAMs have one typical view, which serves every corner (derated in the SDC).
+# The flow's stages load SS and FF. A check may ask for others, such as TT,
+# by KIT_CORNERS (a list of ss, tt and ff).
+set kit_corners [expr {[info exists ::env(KIT_CORNERS)] ? $::env(KIT_CORNERS) : "ss ff"}]
+foreach corner $kit_corners {
+  if {$corner ni {ss tt ff}} { error "kit: unknown corner $corner in KIT_CORNERS" }
+}
+define_corners {*}$kit_corners
+foreach corner $kit_corners {
+  set kit_corner [string toupper $corner]
   foreach lib [kit_libraries $kit_corner] {
     read_liberty -corner $corner $lib
   }

@@ -85,3 +85,10 @@ max = 7300
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 7800
+
+# Outline, fixed at RTL freeze: a 3:2 core of 194.4 x 129.6 um at 54%
+# starting utilization, in a die of at most 26,950 um2 (3:2 die with a margin
+# of 2.16 um or more round that core)
+[[goal]]
+figure = "die_area_um2"
+max = 26950

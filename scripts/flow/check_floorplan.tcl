@@ -1,6 +1,7 @@
 # The placed design against the floorplan and scan targets
 # Seen failing on a scratch copy of the database with samples_valid moved to
-# the north edge and chain 3 cut after its first flop.
+# the north edge and chain 3 cut after its first flop, and on the floorplan
+# of eco-2, whose die was 198.72 x 133.92 um (aspect 1.484).
 set check_name check_floorplan
 source [file dirname [info script]]/check_common.tcl
 
@@ -36,6 +37,18 @@ if {![file exists $floorplan_path]} {
   set aspect [expr {double([$core dx]) / [$core dy]}]
   if {abs($aspect - 1.5) > 0.02} { fail [format "core aspect %.3f, planned 3:2" $aspect] }
   puts [format "Core %.3f x %.3f um, aspect %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $aspect]
+
+  # Die: 3:2 as the specification asks, since the abstract hands the die to
+  # the top level, and at least 2.16 um round the core on every side
+  set die_box [$floorplan getDieArea]
+  set die_aspect [expr {double([$die_box dx]) / [$die_box dy]}]
+  if {abs($die_aspect - 1.5) > 0.002} { fail [format "die aspect %.4f, planned 3:2" $die_aspect] }
+  foreach {side gap} [list west [expr {[$core xMin] - [$die_box xMin]}] east [expr {[$die_box xMax] - [$core xMax]}] \
+      south [expr {[$core yMin] - [$die_box yMin]}] north [expr {[$die_box yMax] - [$core yMax]}]] {
+    if {$gap < round(2.16 * $dbu)} { fail [format "die margin %.3f um on the %s side, under 2.16" [expr {$gap / double($dbu)}] $side] }
+  }
+  puts [format "Die %.3f x %.3f um (%.1f um2), aspect %.4f" [expr {[$die_box dx] / double($dbu)}] \
+    [expr {[$die_box dy] / double($dbu)}] [expr {double([$die_box dx]) * [$die_box dy] / ($dbu * $dbu)}] $die_aspect]
 }
 
 # SRAM halos and orientation
