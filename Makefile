@@ -65,7 +65,7 @@ floorplan: $(build_dir)/pdn.odb
 place: $(build_dir)/place.odb
 
 # Clock tree and routing
-$(eval $(call stage,cts,$(build_dir)/place.odb,flow/cts.tcl))
+$(eval $(call stage,cts,$(build_dir)/place.odb,flow/cts.tcl flow/clock_rc.tcl flow/clock_report.tcl))
 
 # Routing stages run on 8 threads unless THREADS is given
 route_threads := $(if $(filter file,$(origin THREADS)),8,$(THREADS))
@@ -81,7 +81,7 @@ $(build_dir)/$(1).odb: $(build_dir)/$(1).inputs
 	@test -f $$@ -a $$@ -nt $$< || { tail -n 20 $(build_dir)/logs/$(1).log; echo "$(1): no database written"; exit 1; }
 endef
 
-$(eval $(call stage_threads,groute,$(build_dir)/cts.odb,flow/groute.tcl flow/extract.tcl,$(route_threads),Global-route|Repaired))
+$(eval $(call stage_threads,groute,$(build_dir)/cts.odb,flow/groute.tcl flow/extract.tcl flow/clock_report.tcl,$(route_threads),Global-route|Repaired))
 $(eval $(call stage_threads,route,$(build_dir)/groute.odb,flow/route.tcl,$(route_threads),Routed))
 $(eval $(call stage_threads,eco,$(build_dir)/route.odb,flow/eco.tcl flow/extract.tcl,$(route_threads),Routed timing|ECO timing))
 
@@ -155,10 +155,40 @@ ci: model-check signoff-function ci-flow early checks-placed
 # every own check. Each check runs whatever the others gave, and the target
 # fails if any of them failed.
 final_odb := $(build_dir)/6_final.odb
-own_checks := checks-final checks-clock-final checks-floorplan checks-scan-final xprop power-ratios operand-toggles
+
+# Hand-off views: abstract, Liberty at SS and FF, netlist, parasitics, GDS and SDC
+views_dir := $(build_dir)/views
+views := $(addprefix $(views_dir)/,ibdfe.lef ibdfe_ss.lib ibdfe_ff.lib ibdfe_func.sdc ibdfe_shift.sdc)
+views_sdc := constraints/views/ibdfe.sdc constraints/views/environment.sdc $(sdc_files)
+
+.PHONY: views views-trial
+views: $(views)
+
+$(views_dir)/ibdfe.lef: $(final_odb) flow/views.tcl flow/kit.tcl | $(build_dir)/logs
+	VIEWS_DIR=$(views_dir) $(openroad) flow/views.tcl > $(build_dir)/logs/views.log 2>&1 \
+	  || { tail -n 20 $(build_dir)/logs/views.log; exit 1; }
+
+$(views_dir)/ibdfe_%.lib: $(final_odb) flow/views_liberty.tcl flow/kit.tcl $(views_sdc) | $(build_dir)/logs
+	VIEWS_DIR=$(views_dir) KIT_CORNERS=$* $(openroad) flow/views_liberty.tcl > $(build_dir)/logs/views_$*.log 2>&1 \
+	  || { tail -n 20 $(build_dir)/logs/views_$*.log; exit 1; }
+
+$(views_dir)/ibdfe_%.sdc: $(final_odb) flow/views_sdc.tcl flow/kit.tcl $(views_sdc) | $(build_dir)/logs
+	VIEWS_DIR=$(views_dir) SIGNOFF_MODE=$* $(openroad) flow/views_sdc.tcl > $(build_dir)/logs/views_$*.log 2>&1 \
+	  || { tail -n 20 $(build_dir)/logs/views_$*.log; exit 1; }
+
+# The trial of the views at SS and FF, in a top level of their own
+views-trial: $(views)
+	status=0; \
+	for corner in ss ff; do \
+	  log=$(build_dir)/logs/views_trial_$$corner.log; \
+	  VIEWS_DIR=$(views_dir) CORNER=$$corner FINAL_DEF=$(build_dir)/6_final.def $(openroad) scripts/views/trial.tcl > $$log 2>&1 || status=1; \
+	  sed -n '/^\(Abstract\|Obstruction\|Slack\|  \|FAIL\|views_trial\|Error\)/p' $$log; \
+	done; \
+	exit $$status
+own_checks := checks-final checks-clock-final checks-floorplan checks-scan-final xprop power-ratios operand-toggles views-trial power-figures
 
 .PHONY: signoff own-checks $(own_checks)
-signoff: $(build_dir)/6_final.gds
+signoff: $(build_dir)/6_final.gds $(views)
 	status=0; \
 	signoff run signoff/ibdfe.toml --record -D flow=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -191,3 +221,8 @@ power-ratios:
 
 operand-toggles:
 	THREADS=$(THREADS) bash scripts/checks/operand_toggles.sh $(NETLIST)
+
+# Power of idle, one-pass and full load at TT, SS and FF (figures only)
+.PHONY: power-figures
+power-figures:
+	THREADS=$(THREADS) bash scripts/checks/power_figures.sh $(NETLIST) $(SPEF)

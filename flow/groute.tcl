@@ -1,6 +1,7 @@
 # Global routing and timing repair on its parasitics
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/clock_report.tcl
 
 load_stage cts
 set ::clock_tree_built 1
@@ -21,6 +22,7 @@ report_wire_length -net * -global_route -summary
 estimate_parasitics -global_routing
 report_corners "Global-route timing"
 puts "Global-route design rules: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
+report_clock_figures "Global-route"
 set report_file $build_dir/groute_timing.rpt
 report_checks -path_delay max -corner ss -group_path_count 10 -format end > $report_file
 report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
@@ -47,6 +49,7 @@ report_corners "Repaired global-route timing"
 report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
 report_checks -path_delay min -corner ff -digits 1 >> $report_file
 puts "Repaired design rules: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
+report_clock_figures "Repaired global-route"
 
 # Antennas, where the technology has rules (ASAP7 has none)
 set antenna_rules 0

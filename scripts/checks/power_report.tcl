@@ -1,5 +1,5 @@
-# Power of one gate-level run at TT, from the run's VCD and the extracted parasitics
-# Usage: NETLIST=6_final.v SPEF=6_final.spef VCD=run.vcd openroad -no_init -exit scripts/checks/power_report.tcl
+# Power of one gate-level run at one corner, from the run's VCD and the extracted parasitics
+# Usage: NETLIST=6_final.v SPEF=6_final.spef VCD=run.vcd [CORNER=TT|SS|FF] openroad -no_init -exit scripts/checks/power_report.tcl
 
 proc fail {message} {
   puts "FAIL power_report: $message"
@@ -23,17 +23,34 @@ set vt_tags {L R SL}
 set sram_masters {fakeram7_128x64 fakeram_256x64 fakeram_256x128 fakeregfile_128x64}
 set_thread_count 1
 
-# Views at TT
+set corner TT
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+  set corner $::env(CORNER)
+}
+if {$corner ni {TT SS FF}} {
+  fail "corner $corner is not TT, SS or FF"
+}
+puts "power_report: corner $corner"
+
+# Views at the corner
 # The cells' Liberty files are read first, because the first file read sets
 # the units of the constraints (ps and fF here, ns and pF in the SRAMs' files).
+# The SRAMs have a typical view only, which is read at every corner.
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_tags {
   read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  set libraries {}
   foreach group {AO OA SIMPLE} {
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_TT_nldm_211120.lib.gz
+    lappend libraries $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_211120.lib.gz
   }
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_TT_nldm_220122.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_TT_nldm_220123.lib
+  lappend libraries $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+  lappend libraries $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  foreach library $libraries {
+    if {![file exists $library]} {
+      fail "$library not found"
+    }
+    read_liberty $library
+  }
 }
 foreach macro $sram_masters {
   read_lef $kit/lef/$macro.lef
@@ -67,7 +84,8 @@ if {$annotated == 0 || $unannotated > 0} {
 set number {[0-9.]+e[-+][0-9]+}
 set report [report_text {report_power -digits 4}]
 puts $report
-if {![regexp -line "^Total\\s+$number\\s+$number\\s+$number\\s+($number)\\s" $report -> total]} {
+if {![regexp -line "^Total\\s+($number)\\s+($number)\\s+($number)\\s+($number)\\s" $report \
+        -> internal switching leakage total]} {
   fail "no Total line in report_power"
 }
 
@@ -77,10 +95,17 @@ if {[llength $srams] != 7} {
 }
 set report [report_text {report_power -instances $srams -digits 4}]
 puts $report
+set sram_internal 0.0
+set sram_switching 0.0
+set sram_leakage 0.0
 set sram_total 0.0
 set sram_count 0
 foreach line [split $report "\n"] {
-  if {[regexp "^\\s*$number\\s+$number\\s+$number\\s+($number)\\s+\\S+$" $line -> power]} {
+  if {[regexp "^\\s*($number)\\s+($number)\\s+($number)\\s+($number)\\s+\\S+$" $line \
+          -> part_internal part_switching part_leakage power]} {
+    set sram_internal [expr {$sram_internal + $part_internal}]
+    set sram_switching [expr {$sram_switching + $part_switching}]
+    set sram_leakage [expr {$sram_leakage + $part_leakage}]
     set sram_total [expr {$sram_total + $power}]
     incr sram_count
   }
@@ -91,3 +116,8 @@ if {$sram_count != 7} {
 
 puts [format "power_report: total %.4f mW, SRAMs %.4f mW, standard cells %.4f mW" \
   [expr {$total * 1e3}] [expr {$sram_total * 1e3}] [expr {($total - $sram_total) * 1e3}]]
+puts [format "power_report: standard cells internal %.4f mW, switching %.4f mW, leakage %.4f mW" \
+  [expr {($internal - $sram_internal) * 1e3}] [expr {($switching - $sram_switching) * 1e3}] \
+  [expr {($leakage - $sram_leakage) * 1e3}]]
+puts [format "power_report: SRAMs internal %.4f mW, switching %.4f mW, leakage %.4f mW" \
+  [expr {$sram_internal * 1e3}] [expr {$sram_switching * 1e3}] [expr {$sram_leakage * 1e3}]]
