@@ -325,22 +325,30 @@ drives it. We left it, as both bars are met.
 Mutants
 -------
 
-The mutants were drawn with
-``signoff run signoff/ibdfe.toml --only mutants --out build/signoff_mutants2``
-and again with ``--seed 2``. The bars are 26 of 30 over all modules and 14 of
-20 in control logic.
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+with bars of 26 and 14 caught. The mutant runs build the bench around
+Yosys's flattened reading of the RTL, without its assertions, and start every
+flop at all ones. The counts below come from
+``signoff run signoff/ibdfe.toml --only bench,mutants``, once as it stands
+and once with ``--seed 2``, on the bench with the white-box checks below.
+The earlier columns are the runs of the same draws before them.
 
-=======  ===============  ==============  ===============  ==============
-seed     all, before      all, after      control, before  control, after
-=======  ===============  ==============  ===============  ==============
-1        30 of 30         30 of 30        17 of 20         16 of 20
-2        26 of 30         28 of 30        19 of 20         18 of 20
-=======  ===============  ==============  ===============  ==============
+=======  ===========  ===========  ===============  ===============
+seed     all,         all,         control,         control,
+         earlier      now          earlier          now
+=======  ===========  ===========  ===============  ===============
+1        30 of 30     30 of 30     16 of 20         16 of 20
+2        28 of 30     28 of 30     18 of 20         18 of 20
+=======  ===========  ===========  ===============  ===============
 
-The RTL changed between the two columns (transform, twiddle and lane
-timing work), so some draws moved. Two survivors of the second seed were
-real gaps in the bench, and the ``ties`` blocks under heavy back-pressure
-now catch both:
+No count moved. The survivors of seed 1 are the same four as before. In
+seed 2, ``u_cg_fft`` with its test enable inverted is no longer drawn: mutant
+15 is now ``scan_en`` stuck at 1 on the pin of ``u_cg_reg``, which the prover
+showed to be equivalent, and its replacement (31, in ``weight_lane``) survives.
+The new checks below did not add a catch, for the reason given next.
+
+Two survivors of an earlier draw of seed 2 were real gaps in the bench, and
+the ``ties`` blocks under heavy back-pressure now catch both:
 
 * ``weight_lane``, bit 0 of a half product of ``s * B`` stuck at 1. This
   changes ``Bs`` only where ``s * B`` is a negative exact half, and no block
@@ -352,49 +360,160 @@ now catch both:
   pass with the predictor. The earlier stall rates (30 to 40%) never filled
   the FIFO.
 
-The other survivors change nothing at the ports under legal inputs, with
-one exception noted in the table. We ran each against an unmutated copy in
-lockstep through all twelve runs, from the all-ones start that the mutant
-runs use, and every output agreed in every cycle.
+White-box checks
+~~~~~~~~~~~~~~~~
 
-=========================================  ==================================
-survivor                                   why the ports cannot show it
-=========================================  ==================================
-``fft_engine``, ``radix2`` left at 1       ``radix2`` only steers the
-after stage 5                              butterfly inputs, which load on
+The remaining survivors change nothing at the ports, but several break a
+rule that the specification states for the inside of the design, such as
+idle multiplier operands holding their value and each clock gate closing
+outside its unit's phase. The sign-off bench cannot check those rules. Its
+design check refuses ``dut.`` references and ``bind`` in the bench's files,
+and the mutant and gate-level builds have no RTL hierarchy to reach, since
+Yosys flattens the design and renames its registers.
+
+We therefore keep these checks in ``tests/tb/ibdfe_tb_whitebox.sv``, which
+``tests/tb/run_bench.sh`` compiles after the bench and binds into the RTL
+modules by name. The file is not among the bench files in ``design.json``,
+so sign-off never compiles it, and the gate-level runs are unaffected. As a
+test, it was also elaborated with Verilator together with the flattened
+synthesis netlist of an earlier gate-level run (the sign-off command line,
+with the file added). It built without errors and left no bound instance,
+because the netlist instantiates none of the RTL modules that the binds
+name. Every check fails the run through ``$error``.
+
+==========================  =================  ================================
+check                       bound into         fails when
+==========================  =================  ================================
+gate window                 ``fft_engine``,    the unit's gated clock pulses
+(``u_cg_fft``,              ``weighting``,     outside the window from the edge
+``u_cg_wlane``,             ``slicer``         that takes its start pulse to
+``u_cg_wfb``,                                  the edge after the one that
+``u_cg_slane``,                                takes its done pulse, reset
+``u_cg_pred``)                                 edges aside; ``u_cg_wfb`` and
+                                               ``u_cg_pred`` only in passes 2
+                                               and 3
+held operands               ``weight_lane``    F and Y change on an edge
+                            (three groups),    without ``in_valid``, s and B
+                            ``twiddle_gen``    without ``in_valid`` of a later
+                                               pass, the Bs and D copies
+                                               without their stage flag, or a
+                                               twiddle lookup register without
+                                               ``load_lookup``
+transform state             ``fft_engine``     ``radix2`` differs from
+                                               ``stage == 5``, or one edge of
+                                               reset leaves a pair token, a
+                                               read or write enable, the stage
+                                               or ``done`` set
+error reads                 ``slicer``         a slice of pass 2 or 3 makes
+                                               other than 129 ``u_err`` reads
+                                               (the word of ``e[n0-2]``, then
+                                               words 0 to 127), or a last slice
+                                               other than 113 (word 15, then
+                                               16 to 127)
+reset release               ``reset_sync``     the synchronized reset ends
+                                               before or after the second
+                                               edge that samples its input high
+==========================  =================  ================================
+
+``test=core_reset`` now also resets the engine 300 cycles into a received
+FFT, with its butterfly pipeline full, which the transform state check needs
+to see a pair token survive the reset.
+
+Each check was seen to fail. A scratch copy of the RTL
+carried one change made by hand, and
+``run_bench.sh`` was pointed at it with ``RTL_ROOT``. The copies of
+``weight_lane`` had the lane's own assertions removed, as in the mutant
+runs, so that only the white-box check could report. The clean RTL passes
+all twelve runs, also from the all-ones start with the RTL's assertions
+removed (``BENCH_PLUSARGS=+verilator+rand+reset+1``), since those
+assertions fire before the first reset from that start.
+
+=====================================  ==========  ================================
+change                                 runs that   first message
+                                       fail
+=====================================  ==========  ================================
+``weight_lane``, F and Y loaded        11 of 12    F and Y changed on an edge
+without ``in_valid``                               without valid data
+``u_cg_fft`` test enable inverted      12 of 12    ``u_cg_fft``: gated clock
+                                                   pulses while its unit is idle
+``radix2`` left at 1 after stage 5     11 of 12    radix2 1 in stage 0
+``err_left`` bit 2 stuck at 1          7 of 12     130 ``u_err`` reads in a
+                                                   slice, expected 129
+``sin_first`` of twiddle 1 loaded on   12 of 12,   twiddle lookup changed on an
+``~load_lookup``                       also from   edge without valid data
+                                       all ones
+``pair_token`` never reset             1 of 12     pipeline not cleared by the
+                                                   reset (``pair_token
+                                                   0101010``)
+``u_apb_rst`` first stage never        12 of 12    rst 0 after 1 edge with rst_n
+reset                                              high
+``feedback_on`` term inverted          7 of 12     ``u_cg_wfb``: gated clock
+                                                   pulses while its unit is idle
+test enables of ``u_cg_wlane``,        12 of 12    each of the three gates
+``u_cg_slane`` and ``u_cg_pred``
+inverted
+``weight_lane``, s, B and the Bs and   12 of 12    s and B, then Bs and D
+D copies loaded on every edge
+=====================================  ==========  ================================
+
+``test=idle`` runs no block, so the F and Y, ``radix2`` and ``err_left``
+changes pass it, and the runs with one-pass blocks only make no error reads.
+Only ``test=core_reset`` resets the engine inside a transform.
+
+Survivors
+~~~~~~~~~
+
+The survivors of the two draws above change nothing at the ports under legal
+inputs. For the eight of the earlier draws, each was run against an
+unmutated copy in lockstep through all twelve runs, from the all-ones start
+that the mutant runs use, and every output agreed in every cycle. That was
+not repeated for these runs, and mutant 31 has had no lockstep run.
+
+=========================================  ==================================  ==========================
+survivor                                   why the ports cannot show it        white-box check
+=========================================  ==================================  ==========================
+``fft_engine``, ``radix2`` left at 1       ``radix2`` only steers the          transform state
+after stage 5 (seed 1)                     butterfly inputs, which load on
                                            read data, and the next start
                                            clears it first
-``slicer``, ``err_left`` bit 2 stuck       the count never reaches zero, so
-at 1                                       one extra ``u_err`` read follows
+``slicer``, ``err_left`` bit 2 stuck       the count never reaches zero, so    error reads
+at 1 (seed 1)                              one extra ``u_err`` read follows
                                            the last symbol of a pass; its
                                            word is replaced by the next
                                            pass's two prefill reads
-``weight_lane``, operand registers         operands of invalid cycles are
-loaded without ``in_valid``                dropped with their valid flag;
-                                           this costs power only, and the
-                                           lane's assertion reports it
-``twiddle_gen``, ``sin_first`` of          that multiplier never sees an
+``weight_lane``, operand registers         operands of invalid cycles are      held operands
+loaded without ``in_valid`` (seed 1)       dropped with their valid flag,
+                                           so this costs power only
+``twiddle_gen``, ``sin_first`` of          that multiplier never sees an       held operands (lookup)
 twiddle 1 loaded on the wrong cycles       exponent of 128 or 384, so the
-                                           flag is 0 except from a power-up
+(seed 1)                                   flag is 0 except from a power-up
                                            state with a zero sine index;
                                            from an all-zero start ten runs
-                                           fail, from the all-ones start of
-                                           the mutant runs none can
-``fft_engine``, ``pair_token`` never       the tokens shift out within four
-reset                                      cycles, well inside a 16-cycle
-                                           reset
-``u_cg_fft`` test enable inverted          the transform gate is always
-                                           open, power only
-``u_apb_rst`` first stage never reset      the APB side leaves reset one
-                                           cycle earlier, which a master
+                                           fail, from all ones none can
+``fft_engine``, ``pair_token`` never       the tokens shift out within seven   transform state
+reset (seed 2)                             transform clock edges, well inside
+                                           a 16-cycle reset
+``u_apb_rst`` first stage never reset      the APB side leaves reset one       reset release
+(seed 2)                                   cycle earlier, which a master
                                            that holds ``apb_psel`` low in
                                            reset cannot see
-``feedback_on`` term inverted              the feedback gate opens one cycle
+``feedback_on`` term inverted (seed 2)     the feedback gate opens one cycle   gate window
                                            later and also runs outside the
                                            weighting phase of passes 2 and
                                            3; no feedback operand is loaded
                                            in that first cycle
-=========================================  ==================================
+``weight_lane``, bit 32 of ``sum_q``       ``v = A - C + 1023`` lies between   none
+stuck at 1 in the ``z_under_q`` test       ``-2^32 + 2^16 + 1023`` and
+(seed 2, mutant 31)                        ``2^32 - 2^16 + 1023``, as each
+                                           product part is a sum of two
+                                           16 x 16 products, so bit 32 is
+                                           always set when bit 33 is; the
+                                           change is equivalent, but the
+                                           prover did not finish it
+=========================================  ==================================  ==========================
+
+``u_cg_fft`` with its test enable inverted, a survivor of the earlier seed 2
+draw, is caught by the gate window check and is no longer drawn.
 
 
 Gate-level power and operand activity

@@ -1174,6 +1174,14 @@ module ibdfe_tb;
     reset_recover(core_reset_cycles, 0);
     wait_weights_loaded(0);
 
+    // In a received FFT, with its butterfly pipeline full
+    push_block(0, EXPECT_NORMAL, 0);
+    while (loaded_at.size() < 1)
+      @(posedge core_clk);
+    repeat (300) @(posedge core_clk);
+    reset_recover(core_reset_cycles, 0);
+    wait_weights_loaded(0);
+
     // In a block's processing, with an APB access under way
     push_block(0, EXPECT_NORMAL, 0);
     push_block(1, EXPECT_NORMAL, 0);

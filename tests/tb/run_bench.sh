@@ -6,6 +6,12 @@ cd "$(dirname "$0")/../.."
 build=${BUILD_DIR:-build/bench}
 mkdir -p "$build/logs"
 
+# RTL_ROOT points at a copy of rtl/ (a fault injected by hand), and
+# BENCH_PLUSARGS adds plusargs to every run (+verilator+rand+reset+1 for the
+# all-ones start of the mutant runs).
+rtl_root=${RTL_ROOT:-.}
+extra_plusargs=${BENCH_PLUSARGS:-}
+
 # RTL, include paths and defines from design.json
 read_design() {
   python3 -c 'import json, sys
@@ -40,12 +46,22 @@ for file in rtl/models/*.v tests/models/*.v; do
     *) models="$models $file" ;;
   esac
 done
+if [ "$rtl_root" != . ]; then
+  rtl=$(for file in $rtl; do echo "$rtl_root/$file"; done)
+  models=$(for file in $models; do case $file in rtl/*) echo "$rtl_root/$file" ;; *) echo "$file" ;; esac; done)
+  echo "RTL from $rtl_root"
+fi
+
+# The white-box checks bind into RTL modules. They stay out of design.json,
+# since sign-off's bench may not reach inside the design, and its gate-level
+# and mutant builds instantiate none of those modules.
+whitebox=tests/tb/ibdfe_tb_whitebox.sv
 
 echo "build: verilator, $(echo $rtl | wc -w) RTL files"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module ibdfe_tb -Mdir "$build/obj" -o ibdfe_tb -j 2 $inc $defines \
-    $rtl $models tests/tb/ibdfe_tb_monitor.sv tests/tb/ibdfe_tb.sv > "$build/logs/build.log" 2>&1; then
+    $rtl $models tests/tb/ibdfe_tb_monitor.sv tests/tb/ibdfe_tb.sv $whitebox > "$build/logs/build.log" 2>&1; then
   grep -E '%Error' "$build/logs/build.log" | head -20
   echo "build failed, see $build/logs/build.log"
   exit 1
@@ -62,7 +78,7 @@ while read -r plusargs; do
   log="$build/logs/$name.log"
   start=$(date +%s.%N)
   status=0
-  "./$build/obj/ibdfe_tb" $plusargs "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+  "./$build/obj/ibdfe_tb" $plusargs $extra_plusargs "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
 
