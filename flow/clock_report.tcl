@@ -21,6 +21,7 @@ proc clock_gate_of {net} {
 
 proc report_clock_figures {label} {
   sta::set_cmd_scene [sta::find_scene ss]
+  sta::find_timing
 
   # Arrivals by clock gate
   set groups [dict create]

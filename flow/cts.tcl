@@ -1,5 +1,6 @@
 # Clock tree synthesis and timing repair
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/clock_report.tcl
 
 load_stage place
 read_constraints
@@ -9,9 +10,10 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 
 set block [ord::get_db_block]
 
-# The kit estimates clock wires at 51 ohm/um. The tree is routed on M5 and
-# above, so clock wires take M5's figures instead.
-set_wire_rc -clock -layer M5
+# Clock wires take figures fitted to a routed tree, because the kit's
+# 51 ohm/um put every arrival 74 ps late and skewed the balance between
+# branches of long wire and branches of delay buffers.
+source [file dirname [info script]]/clock_rc.tcl
 
 # SRAM clock pins off the tree
 # Left on their gated nets, the SRAMs would go on a macro tree of their own,
@@ -106,14 +108,141 @@ proc net_driver_location {net} {
   return {}
 }
 
+# Constraints with the tree built
+# Port budgets now count from the registers' mean arrival (reference pins).
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Long clock leaves
+# Clock pins must see at most 60 ps of slew at TT once routed. Route-3's
+# routed slews at SS matched this estimate on register leaves (97 ps against
+# 102), and the worst came from leaves whose registers lay up to 80 um from
+# their buffer. A leaf net is split where its sinks span over 50 um, or over
+# 15 um with a clock pin over 45 ps. Its sinks go into two groups by
+# location, and the far group gets a buffer of the driver's size at its
+# centre, on the same net. Fed from the net above instead, the new buffer
+# took a slow input slew and passed it on. Dummy loads of the tree builder
+# count as sinks.
+sta::set_cmd_scene [sta::find_scene ss]
+set split_count 0
+for {set round 0} {$round < 3} {incr round} {
+  sta::find_timing
+  set to_split {}
+  foreach sta_net [get_nets *] {
+    set net [sta::sta_to_db_net $sta_net]
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      lappend sinks $iterm
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} continue
+    set leaf 1
+    foreach iterm $sinks {
+      set inst [$iterm getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} { set leaf 0 }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![[$inst getMaster] isSequential]} { set leaf 0 }
+      }
+    }
+    if {!$leaf} continue
+    set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {double($span_x + $span_y) / $dbu}]
+    if {$span > 50 || ($worst > 45 && $span > 15)} {
+      lappend to_split [list $net $driver $sinks]
+      puts [format "Long clock net %s: %d sinks, %.1f ps, span %.1f um" [$net getName] [llength $sinks] $worst $span]
+    }
+  }
+  if {[llength $to_split] == 0} break
+  foreach entry $to_split {
+    lassign $entry net driver sinks
+    # Two groups by location: seeded with the two sinks farthest apart
+    set points [lmap iterm $sinks { lrange [$iterm getAvgXY] 1 2 }]
+    set seeds {}
+    set widest -1
+    foreach a $points {
+      foreach b $points {
+        set distance [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        if {$distance > $widest} { set widest $distance; set seeds [list $a $b] }
+      }
+    }
+    for {set pass 0} {$pass < 5} {incr pass} {
+      set near {}
+      set far {}
+      lassign $seeds seed_a seed_b
+      foreach iterm $sinks point $points {
+        set to_a [expr {abs([lindex $point 0] - [lindex $seed_a 0]) + abs([lindex $point 1] - [lindex $seed_a 1])}]
+        set to_b [expr {abs([lindex $point 0] - [lindex $seed_b 0]) + abs([lindex $point 1] - [lindex $seed_b 1])}]
+        if {$to_a <= $to_b} { lappend near $iterm } else { lappend far $iterm }
+      }
+      set seeds [lmap group [list $near $far] {
+        set xs [lmap iterm $group { lindex [$iterm getAvgXY] 1 }]
+        set ys [lmap iterm $group { lindex [$iterm getAvgXY] 2 }]
+        list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      }]
+    }
+    lassign [lrange [[$driver findITerm Y] getAvgXY] 1 2] driver_x driver_y
+    lassign $seeds seed_a seed_b
+    if {abs([lindex $seed_b 0] - $driver_x) + abs([lindex $seed_b 1] - $driver_y) <
+        abs([lindex $seed_a 0] - $driver_x) + abs([lindex $seed_a 1] - $driver_y)} {
+      lassign [list $far $near] near far
+      set seeds [list $seed_b $seed_a]
+    }
+    incr split_count
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
+    set branch [odb::dbNet_create $block clknet_split_$split_count]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $far {
+      set frozen [[$iterm getInst] isDoNotTouch]
+      [$iterm getInst] setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $branch
+      [$iterm getInst] setDoNotTouch $frozen
+    }
+    set far_centre [lindex $seeds 1]
+    $buffer setLocation [expr {int([lindex $far_centre 0])}] [expr {int([lindex $far_centre 1])}]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "Long clock nets split in round [expr {$round + 1}]: [llength $to_split]"
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM clock pins back on their branches
 # The workspace SRAMs go on the read-capture branch (u_cg_wsrd), the others on
-# the memory-interface branch (u_cg_mem). Each pin gets a buffer of its own,
-# placed beside it and fed from two levels above the nearest leaf. Hung on the
-# leaf itself, an SRAM came 30 to 50 ps after that leaf's registers, because
-# its pin is large and up to 28 um away. Fed from one level above, the two
-# workspace SRAMs that lie 30 um from any leaf came 365 ps after the clock at
-# SS, against 350 allowed.
+# the memory-interface branch (u_cg_mem). Each pin gets a buffer of its own
+# beside it. Its feed is the nearest leaf or one of the nets above that leaf,
+# whichever brings the SRAM pin nearest the registers' mean arrival. A fixed
+# level suits no set of eight: two levels up, route-3 clocked the u_cg_mem
+# SRAMs 15 ps before their earliest register.
+sta::set_cmd_scene [sta::find_scene ss]
+sta::find_timing
+set register_total 0.0
+set register_count 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival > 1e6} continue
+  set register_total [expr {$register_total + $arrival}]
+  incr register_count
+}
+set target [expr {$register_total / $register_count}]
+puts [format "Register clock pins: %d, mean arrival %.1f ps at SS" $register_count $target]
+
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 foreach iterm $macro_clock_pins {
   set inst [$iterm getInst]
@@ -137,38 +266,53 @@ foreach iterm $macro_clock_pins {
   }
   if {$best_net eq ""} { error "cts: no leaf below $gate_name for [$inst getName]" }
 
-  set leaf_driver ""
-  foreach candidate [$best_net getITerms] {
-    if {[$candidate isOutputSignal]} { set leaf_driver [$candidate getInst] }
-  }
-  set feed [[$leaf_driver findITerm A] getNet]
-  foreach candidate [$feed getITerms] {
-    if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
-      set feed [[[$candidate getInst] findITerm A] getNet]
+  # Feeds from the leaf up to the gate's output
+  set feeds [list $best_net]
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set net $best_net
+  while {$net ne $gate_net} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
     }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+    lappend feeds $net
   }
+
   set name "[$inst getName]_$pin_name"
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$name]
   set branch [odb::dbNet_create $block clknet_sram_$name]
   $branch setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $branch
   $iterm connect $branch
   set side [expr {$best_x < $pin_x ? -3 : 3}]
   $buffer setLocation [expr {int($pin_x + $side * $dbu)}] [expr {int($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock %s/%s below %s (%s), nearest leaf driver %.1f um away" [$inst getName] \
-    $pin_name [$feed getName] $gate_name [expr {double($best_distance) / $dbu}]]
+
+  set sram_pin [get_pins [$inst getName]/$pin_name]
+  set best_feed ""
+  set report {}
+  foreach feed $feeds {
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set arrival [get_property $sram_pin arrival_max_rise]
+    lappend report [format "%s %.1f" [$feed getName] $arrival]
+    if {$best_feed eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best_feed $feed
+      set best_arrival $arrival
+    }
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $best_feed
+  puts [format "SRAM clock %s/%s on %s (%s) at %.1f ps; tried %s" [$inst getName] $pin_name \
+    [$best_feed getName] $gate_name $best_arrival [join $report {, }]]
 }
 detailed_placement
-
-# Constraints with the tree built
-# Port budgets now count from the registers' mean arrival (reference pins).
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+report_clock_figures "Tree"
 
 # Timing repair at both corners
 estimate_parasitics -placement
@@ -196,6 +340,7 @@ report_checks -path_delay max -corner ss -group_path_count 5 -format end >> $rep
 report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> $report_file
 report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $report_file
 report_checks -path_delay min -corner ff -digits 1 >> $report_file
+report_clock_figures "Repaired tree"
 report_design_area
 puts "Timing paths in $report_file"
 
