@@ -2,9 +2,10 @@ Integration notes
 =================
 
 The engine is delivered as a flat hard block, ``ibdfe``, with its GDS, a LEF
-abstract, Liberty models at SS and FF, the netlist, the parasitics and the
-constraints. The baseband places 28 copies and feeds them in turn. This page
-lists what the top level must do for a copy to work as specified.
+abstract, Liberty models at SS and FF, the netlist, the parasitics, the
+constraints and its scan chain list. The baseband places 28 copies and feeds
+them in turn. This page lists what the top level must do for a copy to work
+as specified.
 
 Clocks
 ------
@@ -31,6 +32,52 @@ TT      203 ps                        44 ps
 FF      169 ps                        37 ps
 ======  ============================  ============================
 
+Port budgets
+------------
+
+Each interface has a budget, the part of the clock cycle that belongs to the
+top level. It counts from the mean arrival of the interface's clock in the
+table above. For an input, the budget is the latest time after that arrival
+at which the signal may reach the block's pin, and the block's own paths take
+the rest of the cycle. For an output, the block drives the pin by the period
+less the budget, and the budget covers the top level's path from the pin to
+its register, setup included. The minimum is zero both ways. An input must
+therefore not change before the mean arrival of the edge that launches it,
+and the top level's path from an output must cover the hold time of its
+register on its own.
+
+=========  ===  ======================================  ========  =========  ========
+interface  dir  ports                                   clock     top level  block
+=========  ===  ======================================  ========  =========  ========
+samples    in   ``samples_valid``, ``samples_data``     core_clk  376 ps     565 ps
+samples    out  ``samples_ready``                       core_clk  376 ps     565 ps
+weights    in   ``weights_valid``, ``weights_data``     core_clk  470 ps     471 ps
+weights    out  ``weights_ready``                       core_clk  470 ps     471 ps
+symbols    in   ``symbols_ready``                       core_clk  423 ps     518 ps
+symbols    out  ``symbols_valid``, ``symbols_last``,    core_clk  423 ps     518 ps
+                ``symbols_data``
+APB        in   ``apb_psel``, ``apb_penable``,          apb_clk   4,500 ps   5,500 ps
+                ``apb_pwrite``, ``apb_paddr``,
+                ``apb_pwdata``
+APB        out  ``apb_prdata``, ``apb_pready``,         apb_clk   4,500 ps   5,500 ps
+                ``apb_pslverr``
+scan       in   ``scan_en``, ``scan_in``                core_clk  376 ps     565 ps
+scan       out  ``scan_out``                            core_clk  376 ps     565 ps
+=========  ===  ======================================  ========  =========  ========
+
+The budgets are those of mode ``func``, with periods of 941 ps and 10 ns, in
+``constraints/stream_ports.sdc``, ``apb_ports.sdc`` and ``scan_ports.sdc`` and
+in the port limits of ``signoff/ibdfe.limits.toml``. For example, at SS the
+sample distributor must get ``samples_data`` from its register to the
+block's pin by 376 ps after ``core_clk`` reaches the block's registers, which
+is 264 ps after the clock pin on average. ``samples_ready`` leaves the block
+by 565 ps after that arrival and must reach the distributor's register within
+the remaining 376 ps. The figures hold at SS with the top level's own
+derates.
+
+In mode ``shift`` every port has 4,000 ps of the 10 ns cycle in both
+directions. The resets have no budget (Resets, below).
+
 Sources and sinks
 -----------------
 
@@ -51,13 +98,186 @@ Resets
 4 ``apb_clk`` cycles, and ``apb_rst_n`` for at least 4 cycles of each clock.
 Either may be asserted at any time. The block synchronizes both.
 
+Inside the block each reset is timed from its pin to its synchronizer within
+941 ps, and hold on it is not checked, because the synchronizer absorbs the
+release. The top level can therefore drive either reset from any clock domain
+and needs no timing budget for it.
+
 Physical
 --------
 
 Samples and weights enter on the west edge, symbols leave on the east edge,
 and APB, clocks, resets and scan are on the south edge. The block uses M1 to
-M7 for signals. Its supply pins are M7 straps, on which the top level's M8
-straps land. M8 and M9 over the block belong to the top level.
+M7 for signals and supply. M8 and M9 over the block belong to the top level.
+
+Outline
+~~~~~~~
+
+The die is 200.88 x 133.92 um (26,901.8 um2) and holds a core of
+194.4 x 129.6 um whose lower-left corner is at (3.24, 2.16) um, as
+``flow/floorplan.tcl`` sets them at the current commit. Both are 3:2, since
+the top level places the block by its die outline. The seven SRAMs stand
+along the north edge of the core.
+
+No routed build of this die exists yet. Unless noted, the layout figures
+below come from the eco-2 build, whose die was 198.72 x 133.92 um
+(26,612.6 um2) with the core at (2.16, 2.16) um, and the views of that build
+carry the same outline.
+
+Pins
+~~~~
+
+Every signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
+die from its edge, on M4 on the west and east edges and on M5 on the south
+edge. The pins sit on the kit's M4 and M5 tracks (pitch 0.048 um, offset
+0.012 um from the block's origin), at least two tracks apart and at least
+4 um from a corner (``flow/pins.tcl``). The counts by direction are given in
+the table under Trial of the views.
+
+The flow fixes the edge and the layer of every port, not the order along the
+edge. The pin placer puts each pin next to the logic that it serves, so the
+bits of a bus are not in index order, and the sample and weight pins are
+interleaved over the west edge. The spans below are those of eco-2's final
+DEF. The new die moves the east pins to x = 200.88 um, and a new build will
+also choose the positions along every edge afresh. The top level must
+therefore take the pin positions from the abstract of the build that it
+receives.
+
+======  =====  ===============================================  ====  =====================
+edge    layer  ports                                            pins  eco-2 span (um)
+======  =====  ===============================================  ====  =====================
+west    M4     ``samples_data[95:0]``, ``samples_valid``,       98    y 74.988 to 114.540
+               ``samples_ready``
+west    M4     ``weights_data[63:0]``, ``weights_valid``,       66    y 86.508 to 124.524
+               ``weights_ready``
+east    M4     ``symbols_data[63:0]``, ``symbols_last``,        67    y 14.796 to 61.644
+               ``symbols_valid``, ``symbols_ready``
+south   M5     ``scan_in[15:0]``, ``scan_en``                   17    x 4.044 to 9.324
+south   M5     ``scan_out[15:0]``                               16    x 36.108 to 37.548
+south   M5     ``core_clk``                                     1     x 61.644
+south   M5     the 81 APB ports, ``apb_clk``, ``core_rst_n``,   84    x 158.508 to 191.724
+               ``apb_rst_n``
+inside  M7     ``VDD``, ``VSS``                                 2     18 straps each
+======  =====  ===============================================  ====  =====================
+
+Supply
+~~~~~~
+
+``VDD`` and ``VSS`` are pins of 18 vertical M7 straps each, 0.544 um wide,
+0.192 um apart and repeated every 10.8 um, running from y = 2.151 to
+131.769 um (``flow/pdn.tcl``, offset 2.0 um from the core's west edge). In
+the current floorplan the strap centres are at x = 5.240 + 10.8n um for
+``VSS`` and x = 5.976 + 10.8n um for ``VDD`` (n = 0 to 17), which a build of
+the grid stage at the current commit confirms. In eco-2, with the core
+1.08 um further west, they are at 4.160 + 10.8n and 4.896 + 10.8n um.
+
+M8 is horizontal in this kit, so the top level's M8 straps cross the block
+from west to east and land on every M7 strap of their own net. A strap at any
+y between 2.151 and 131.769 um reaches all 18, and the 2.16 um bands above
+and below the core have no M7 strap. Each crossing takes a V7 array by the
+kit's ``M8_M7`` rule: 32 nm cuts at a 110 nm pitch, no M7 enclosure and
+11 nm of M8 enclosure on two sides, so five cuts fit across an M7 strap. The
+abstract leaves V7 and M8 free over the whole block.
+
+IR drop
+~~~~~~~
+
+In run signoff-2, sign-off measured a static drop of 0.81% (5.69 mV) on
+``VDD`` and 0.91% (6.37 mV) on ``VSS``, at the 62.5 mW of ``test=workload``
+at TT and 0.7 V. The figure is an estimate, because the SRAMs' power is that
+of their typical-only views plus the fixed figures of the sign-off limits
+(2.5 to 6.0 mW a macro). Against the limit of 2% (14 mV) the block uses
+0.91%, or 45% of the budget, which leaves 1.09% (7.6 mV) for the top level's
+grid down to the straps.
+
+Sign-off took both nets as ideal supplies over their 18 M7 pin shapes, that
+is along the whole length of every strap. The drop along a strap between two
+of the top level's M8 crossings is therefore not in the figure above and
+comes out of the top level's share. We estimated it from the currents that
+signoff-2 found in each strap (up to 13 mA, 89 mA in all per net, most of it
+in the straps over the workspace SRAMs) and sign-off's 0.401 ohm per square
+for M7, taking the worst alignment of the top level's grid to the block and
+ignoring the block's M5 and M6 straps, which makes the estimate somewhat
+pessimistic.
+
+=============================  ============================
+M8 pitch of each net           largest drop along a strap
+=============================  ============================
+5.4 um                         1.5 mV (0.2%)
+10.8 um                        5.6 mV (0.8%)
+21.6 um                        29 mV (4.2%)
+=============================  ============================
+
+A ``VDD`` and a ``VSS`` M8 strap every 5.4 um over the block keep the straps'
+share small. At 10.8 um the straps alone take most of the 7.6 mV that is
+left.
+
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. They
+shift in mode ``shift``, with ``scan_en`` at 1 and both clocks at 10 ns
+(100 MHz), and ``scan_en`` also opens every clock gate through its test
+input. In functional use ``scan_en`` must be held at 0. The scan ports'
+budgets are under Port budgets.
+
+Chains 0 to 2 hold 474 flops and chains 3 to 15 hold 473, 7,571 in all, each
+an ``SDFHx1_ASAP7_75t_L``. The ten flops of the synchronizers and reset
+synchronizers are not scanned. These figures come from the chain list of the
+eco-2 build, and a trace of its final netlist from every ``scan_in`` to its
+``scan_out`` gave the same lengths and end flops.
+
+Every chain begins and ends on ``core_clk``, which times the scan ports.
+Chain 0 alone passes through the ``apb_clk`` domain, between two lockup
+latches (``DLLx1_ASAP7_75t_L``):
+
+=====================  ==========  =================================
+position in chain 0    clock       cells
+=====================  ==========  =================================
+flops 1 to 237         core_clk    scan flops
+after flop 237         core_clk    lockup latch ``scan_lockup_0``
+flops 238 to 310       apb_clk     73 scan flops
+after flop 310         apb_clk     lockup latch ``scan_lockup_1``
+flops 311 to 474       core_clk    scan flops
+=====================  ==========  =================================
+
+Each latch is clocked by the domain that launches into it and is transparent
+while that clock is low, so it holds the bit for half a cycle and adds no
+shift cycle. The latches tolerate less than half a cycle of skew between the
+two clocks, so the tester must pulse ``core_clk`` and ``apb_clk`` in phase
+during shift.
+
+``SDFHx1`` has only an inverting output, ``QN``, and each flop drives the next
+scan input from it. The eco-2 netlist has buffers but no inverters between
+the flops of a chain, and the latches do not invert. A bit is therefore
+inverted once for every flop that it passes, so chains 3 to 15 (odd length)
+return their input inverted and chains 0 to 2 return it unchanged. Flop k of
+a chain, counted from ``scan_in``, holds the bit that was shifted in,
+inverted k - 1 times. A pattern tool that traces the netlist finds this
+itself, but a tool or a test that works from the chain list alone must apply
+it.
+
+``scan_en`` is held constant in both sign-off modes, so its switching is not
+signed off. The flow gives it ten ``core_clk`` cycles (9.41 ns) to every flop
+and clock gate, so a pattern must let ``scan_en`` settle for one whole 10 ns
+cycle after each change before the next clock edge.
+
+Chain list
+~~~~~~~~~~
+
+``ibdfe_scan_chains.txt`` is a copy of the list that the stitch writes
+(``scan_chains.txt`` in the build folder, from ``flow/scan_stitch.tcl``). It
+has one line per chain with four fields separated by spaces: chain number,
+flop count, first flop (next to ``scan_in``) and last flop (driving
+``scan_out``). Instance names are written as in the database and the DEF,
+with a backslash before each bracket. The first line of eco-2's list is
+
+.. code-block:: text
+
+   0 474 u_apb_regs.response_data\[6\]$_SDFFCE_PP0P_ u_weighting.lanes\[0\].u_lane.sb_i_lh\[3\]$_DFF_P_
+
+The list gives neither the flops in between nor the lockup latches, so a
+pattern tool takes the full order from ``ibdfe.v``.
 
 Views
 -----
@@ -68,20 +288,21 @@ can be given as ``VIEWS_DIR``). The abstract and the two Liberty models are
 committed under ``views/``. A rebuild from the same database gives every view
 byte for byte.
 
-====================  ===========================================  ===========================
-file                  contents                                     written by
-====================  ===========================================  ===========================
-``ibdfe.lef``         abstract: outline, pins, M7 supply straps,   ``flow/views.tcl``
-                      obstructions
-``ibdfe_ss.lib``      timing model in func at SS                   ``flow/views_liberty.tcl``
-``ibdfe_ff.lib``      timing model in func at FF                   ``flow/views_liberty.tcl``
-``ibdfe_func.sdc``    the block's constraints in func              ``flow/views_sdc.tcl``
-``ibdfe_shift.sdc``   the block's constraints in shift             ``flow/views_sdc.tcl``
-``ibdfe.v``           netlist, as the finish stage wrote it        ``flow/views.tcl`` (copy)
-``ibdfe.gds``         layout, as the finish stage wrote it         ``flow/views.tcl`` (copy)
-``ibdfe_ss.spef``     parasitics for SS                            ``flow/views.tcl``
-``ibdfe_ff.spef``     parasitics for FF                            ``flow/views.tcl``
-====================  ===========================================  ===========================
+=========================  ===========================================  ===========================
+file                       contents                                     written by
+=========================  ===========================================  ===========================
+``ibdfe.lef``              abstract: outline, pins, M7 supply straps,   ``flow/views.tcl``
+                           obstructions
+``ibdfe_ss.lib``           timing model in func at SS                   ``flow/views_liberty.tcl``
+``ibdfe_ff.lib``           timing model in func at FF                   ``flow/views_liberty.tcl``
+``ibdfe_func.sdc``         the block's constraints in func              ``flow/views_sdc.tcl``
+``ibdfe_shift.sdc``        the block's constraints in shift             ``flow/views_sdc.tcl``
+``ibdfe.v``                netlist, as the finish stage wrote it        ``flow/views.tcl`` (copy)
+``ibdfe.gds``              layout, as the finish stage wrote it         ``flow/views.tcl`` (copy)
+``ibdfe_ss.spef``          parasitics for SS                            ``flow/views.tcl``
+``ibdfe_ff.spef``          parasitics for FF                            ``flow/views.tcl``
+``ibdfe_scan_chains.txt``  scan chain list (see Scan)                   ``flow/views.tcl`` (copy)
+=========================  ===========================================  ===========================
 
 Both SPEF files come from the kit's one extraction rules file, so they differ
 only in a comment line. Their date line is blanked.
@@ -193,3 +414,29 @@ Not checked
   is no model in shift).
 - The resets at the top level, which are timed inside the block only.
 - Antenna figures: the kit's LEFs have none, so the abstract has none.
+
+Not checked at the top level
+----------------------------
+
+Beyond the views' own list, the hand-off has not been checked for the
+following:
+
+- A flat timing run of a top level with the block's netlist and parasitics.
+  The block is timed alone against its budgets, and the models only in the
+  trial's test top.
+- The die of 200.88 x 133.92 um, which has been floorplanned but not routed.
+  The layout and view figures here are those of eco-2 and its narrower die
+  unless noted.
+- IR drop with the top level's M8 straps. Sign-off fed the M7 straps as ideal
+  supplies, and the drop along the straps above is our estimate.
+- Current density in the straps and in the V7 arrays, which sign-off does not
+  judge.
+- Power-aware simulation. The block has one supply and no power intent file,
+  and ``ibdfe.v`` has no supply ports, so the top level connects ``VDD`` and
+  ``VSS`` through the abstract's pins only.
+- Scan beyond the shift. No pattern tool has read the netlist, no capture
+  was timed, the switching of ``scan_en`` was timed in the flow only, and
+  the lockup latches were checked for in-phase clocks in a zero-delay shift
+  simulation only.
+- The chain list against the netlist. The views step copies it unchecked,
+  and only eco-2's list was compared with a trace of its final netlist.

@@ -4,18 +4,23 @@ Verification
 The top-level testbench, ``ibdfe_tb``, stands in for everything around one
 engine: the front end on the sample port, the channel estimator on the
 weight port, the demapper on the symbol port and a register master on APB.
-It was written from the interface specification and the specification
-alone, by someone other than the RTL's author, so that where the design and
-the documents part, the bench follows the documents. Every symbol beat is
-compared with the reference model's vectors, bit for bit, and a monitor
-holds every port to the interface's rules in every run.
+It is based on the interface specification and the specification alone, so
+where the design and the documents part, the bench follows the documents.
+Every symbol beat is compared with the reference model's vectors, bit for
+bit, and a monitor holds every port to the interface's rules in every run.
 
 Testbench
 ---------
 
 The bench is plain SystemVerilog for Verilator (``--binary --timing``). It
-instantiates the engine once as ``dut``, with no parameter override, and
-reads nothing inside it.
+instantiates the engine once as ``dut``, with no parameter override. The
+bench and its monitor read nothing inside the engine, and sign-off's design
+check holds them to that. The white-box checks are kept in a file of their
+own, which ``run_bench.sh`` binds into the RTL modules. Sign-off never
+compiles that file, because it is not among the bench files in
+``design.json``, so the sign-off bench, coverage, mutant and gate-level runs
+are made without it. The checks are described under White-box checks, in
+the Mutants section.
 
 =================================  ===========================================
 file                               content
@@ -24,8 +29,13 @@ file                               content
                                    sources and sinks, the APB master, the
                                    register mirror and the twelve tests
 ``tests/tb/ibdfe_tb_monitor.sv``   port protocol and admission checks
+``tests/tb/ibdfe_tb_whitebox.sv``  checks of internal rules (clock gate
+                                   windows, held multiplier operands,
+                                   transform state, error reads, reset
+                                   release), bound into the RTL modules
 ``tests/tb/runs.txt``              the runs, one plusargs line each
-``tests/tb/run_bench.sh``          builds under ``build/bench`` and runs
+``tests/tb/run_bench.sh``          builds the bench with the white-box
+                                   checks under ``build/bench`` and runs
                                    every line of ``runs.txt``
 =================================  ===========================================
 
@@ -129,10 +139,12 @@ Runs
      - Configuration timing
    * - ``test=core_reset``
      - Minimum-length core resets in a weight load, in a block load, in a
-       block's processing during an APB access, and with the symbol FIFO
-       full. Then a longer reset with a write inside it, and a reset swept in
-       4-cycle steps over an APB write, after which the register must hold
-       its reset value. Then recovery.
+       received FFT (300 cycles after the block's last sample, with the
+       butterfly pipeline full), in a block's processing during an APB
+       access, and with the symbol FIFO full. Then a longer reset with a
+       write inside it, and a reset swept in 4-cycle steps over an APB
+       write, after which the register must hold its reset value. Then
+       recovery.
      - R3, S3
      - Resets
    * - ``test=apb_reset``
@@ -186,7 +198,8 @@ end of the first core reset on.
 The watchdog ends a run that passes its cycle budget, that moves no beat
 for 20,000 cycles with work outstanding, or that has a block in the engine
 and no ``symbols_last`` for 30,000 cycles. The engine's own assertions (one
-request per macro, idle multiplier operands) also fail a run.
+request per macro, idle multiplier operands) also fail a run, and so do the
+white-box checks in the builds of ``run_bench.sh``.
 
 Figures
 -------
@@ -227,13 +240,24 @@ leaves the register at its reset value, and a completed one changes it.
 Running
 -------
 
-``tests/tb/run_bench.sh`` builds the bench from the RTL listed in
-``design.json`` with the macro models and the clock gate model, runs every
-line of ``runs.txt`` with the period of the first clock in ``design.json``,
-prints one line per run (result, seconds, cycles, figures) and exits
-non-zero if a run fails. The logs are kept in ``build/bench/logs``, or under
-``$BUILD_DIR`` when it is set. The twelve runs take about 1.1 s together
-after a build of about 50 s.
+``tests/tb/run_bench.sh`` builds the bench with Verilator (two jobs) from
+the RTL listed in ``design.json``, the macro models, the clock gate model,
+the monitor, the bench and the white-box checks. It runs every line of
+``runs.txt`` with the period of the first clock in ``design.json``, prints
+one line per run (result, seconds, cycles, figures) and exits non-zero if a
+run fails. The build and logs are kept in ``build/bench``, or under
+``$BUILD_DIR`` when it is set. ``RTL_ROOT`` builds from a copy of the RTL
+instead, and ``BENCH_PLUSARGS`` adds plusargs to every run.
+
+Run as ``BUILD_DIR=<empty folder> bash tests/tb/run_bench.sh`` on the RTL
+of f75bb8a, all twelve runs passed. The build took 43 s and the runs
+1.26 s together, 46 s in all. The times vary with the load on the machine.
+
+Sign-off builds its own bench from the files in ``design.json``, without
+the white-box checks. In
+``signoff run signoff/ibdfe.toml --only design,bench,coverage -j 3`` the
+design check found no place where the bench reaches inside the design, and
+the twelve runs passed, 58 s for the bench with its build.
 
 What the bench does not cover
 -----------------------------
@@ -296,15 +320,24 @@ absent.
 Coverage
 --------
 
-Line and branch coverage over all twelve runs, from
-``signoff run signoff/ibdfe.toml --only coverage --out build/signoff_cov2``:
+Line and branch coverage of the RTL over all twelve runs, from
+``signoff run signoff/ibdfe.toml --only design,bench,coverage -j 3`` on the
+RTL of f75bb8a. Sign-off measures it on its own bench, so the white-box
+checks play no part in it. Constant functions and code that constants
+switch off (9 points) are not counted.
 
-========  =================  =======
-measure   covered            percent
-========  =================  =======
-lines     1080 of 1084       99.6
-branches  595 of 601         99.0
-========  =================  =======
+========  =================  =======  ========
+measure   covered            percent  bar
+========  =================  =======  ========
+lines     1114 of 1118       99.6     90
+branches  601 of 607         99.0     90
+========  =================  =======  ========
+
+Coverage has not dropped. The previous measurement, on an earlier revision
+of the RTL, gave 1080 of 1084 lines and 595 of 601 branches. The totals grew
+with the RTL, and the same four lines and six branches are left, so no
+branch is newly uncovered. The four lines are the two ``default`` items
+below (``sequencer`` lines 141 to 143, ``twiddle_rom`` line 139).
 
 No exclusions are used. Five of the six branches left cannot be reached by
 a legal input:

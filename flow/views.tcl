@@ -4,6 +4,12 @@ source [file dirname [info script]]/kit.tcl
 set views_dir [file normalize [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build_dir/views"}]]
 file mkdir $views_dir
 
+# Scan chain list as the stitch wrote it
+set chains_file $build_dir/scan_chains.txt
+if {![file exists $chains_file]} { error "views: no scan chain list $chains_file" }
+exec cp --dereference $chains_file $views_dir/ibdfe_scan_chains.txt
+puts "Wrote $views_dir/ibdfe_scan_chains.txt"
+
 load_stage 6_final
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
