@@ -65,6 +65,25 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable
 
+# Root buffers at the clock port
+# The tree builder leaves its two root buffers at the middle of the core,
+# 60 um from the core_clk pin, and the port's driver then reached them with
+# 61 ps of slew on this estimate and 90 ps on global-route parasitics. They
+# move beside the pin, where a long wire is driven by a root buffer instead.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni {core_clk apb_clk}} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {[$pin_box yMax] + 2 * $dbu}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    $inst setLocation $pin_x $pin_y
+    $inst setPlacementStatus PLACED
+    puts "Root buffer [$inst getName] moved beside the [$bterm getName] pin"
+  }
+}
+
 # Clock gates stay as they are
 # The tree builder has to connect their clock inputs, so they are frozen only
 # now, against resizing and moves by the repair below.
@@ -122,9 +141,10 @@ estimate_parasitics -placement
 # their buffer. A leaf net is split where its sinks span over 50 um, or over
 # 15 um with a clock pin over 45 ps. Its sinks go into two groups by
 # location, and the far group gets a buffer of the driver's size at its
-# centre, on the same net. Fed from the net above instead, the new buffer
-# took a slow input slew and passed it on. Dummy loads of the tree builder
-# count as sinks.
+# centre, fed from the net above, so that the branch keeps its depth. Hung
+# below the old leaf buffer instead, the far registers of the ungated
+# branch came 25 ps later and the skew rose from 50 to 75 ps. Dummy loads of
+# the tree builder count as sinks.
 sta::set_cmd_scene [sta::find_scene ss]
 set split_count 0
 for {set round 0} {$round < 3} {incr round} {
@@ -204,7 +224,7 @@ for {set round 0} {$round < 3} {incr round} {
     set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_count]
     set branch [odb::dbNet_create $block clknet_split_$split_count]
     $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
     [$buffer findITerm Y] connect $branch
     foreach iterm $far {
       set frozen [[$iterm getInst] isDoNotTouch]
