@@ -240,14 +240,81 @@ for {set round 0} {$round < 3} {incr round} {
   puts "Long clock nets split in round [expr {$round + 1}]: [llength $to_split]"
   estimate_parasitics -placement
 }
+
+# Leaf buffers among their registers
+# The tree builder leaves a leaf buffer at its branch point, which can lie
+# well away from the registers that it drives. In route-4 one read-capture
+# leaf buffer stood 34 um from its 16 registers, and they saw 71 ps of slew
+# at TT. Each leaf buffer moves to the centre of its sinks, so that the
+# stronger net above carries the distance.
+set moved_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend sinks $iterm }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0} continue
+  set leaf 1
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { set leaf 0 }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && ![[$inst getMaster] isSequential]} { set leaf 0 }
+    }
+  }
+  if {!$leaf} continue
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]] / [llength $sinks]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]] / [llength $sinks]}]
+  lassign [lrange [[$driver findITerm Y] getAvgXY] 1 2] driver_x driver_y
+  if {abs($driver_x - $centre_x) + abs($driver_y - $centre_y) > 5 * $dbu} {
+    $driver setLocation [expr {int($centre_x)}] [expr {int($centre_y)}]
+    $driver setPlacementStatus PLACED
+    incr moved_leaves
+  }
+}
+puts "Leaf buffers moved among their registers: $moved_leaves"
+detailed_placement
+estimate_parasitics -placement
+
+# Strong drivers on loaded clock nets
+# A net between clock buffers that read over 40 ps here came out at 71 ps
+# once routed (the ungated branch's root net, seven loads over 110 um, with
+# 45 ps at its own driver), so such a net gets a BUFx24.
+sta::find_timing
+set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set upsized 0
+foreach sta_net [get_nets *] {
+  set net [sta::sta_to_db_net $sta_net]
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isSequential]} continue
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $worst <= 40} continue
+  if {[[$driver getMaster] getName] eq [$strong_buffer getName]} continue
+  puts [format "Clock net %s: %.1f ps at a buffer input, driver %s becomes %s" [$net getName] $worst \
+    [[$driver getMaster] getName] [$strong_buffer getName]]
+  $driver swapMaster $strong_buffer
+  incr upsized
+}
+puts "Clock drivers made stronger: $upsized"
 detailed_placement
 estimate_parasitics -placement
 
 # SRAM clock pins back on their branches
 # The workspace SRAMs go on the read-capture branch (u_cg_wsrd), the others on
 # the memory-interface branch (u_cg_mem). Each pin gets a buffer of its own
-# beside it. Its feed is the nearest leaf or one of the nets above that leaf,
-# whichever brings the SRAM pin nearest the registers' mean arrival. A fixed
+# beside it. Its feed is the nearest leaf or one of the two nets above that
+# leaf, whichever brings the SRAM pin nearest the registers' mean arrival. A fixed
 # level suits no set of eight: two levels up, route-3 clocked the u_cg_mem
 # SRAMs 15 ps before their earliest register.
 sta::set_cmd_scene [sta::find_scene ss]
@@ -290,7 +357,7 @@ foreach iterm $macro_clock_pins {
   set feeds [list $best_net]
   set gate_net [[$gate findITerm GCLK] getNet]
   set net $best_net
-  while {$net ne $gate_net} {
+  while {$net ne $gate_net && [llength $feeds] < 3} {
     set driver ""
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
