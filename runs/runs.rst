@@ -208,3 +208,53 @@ tree. Area is the standard-cell area after the stage.
      - not routed
      - see record
      - ``cts-4.rst``
+   * - cts-5 (t4)
+     - d80a4a0, tree stage alone
+     - clock tree on the 3:2 die (trial, no repair)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - see record
+     - ``cts-5.rst``
+   * - cts-5
+     - d80a4a0
+     - clock tree with repair
+     - +2.9
+     - 0
+     - +13.2
+     - not routed
+     - not routed
+     - 14,689
+     - ``route-4.rst``
+   * - groute-4
+     - d80a4a0
+     - global route with repair
+     - -34.8 before, +13.4 after repair
+     - -1,105 / 0
+     - +9.4
+     - 0
+     - not routed
+     - see record
+     - ``route-4.rst``
+   * - route-4
+     - d80a4a0
+     - detailed route
+     - +16.3 (extracted)
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - see record
+     - ``route-4.rst``
+   * - cts-6
+     - 8ec68e3
+     - clock tree with repair
+     - +2.3
+     - 0
+     - +14.4
+     - not routed
+     - not routed
+     - see record
+     - ``route-4.rst``
