@@ -147,6 +147,7 @@ estimate_parasitics -placement
 # the tree builder count as sinks.
 sta::set_cmd_scene [sta::find_scene ss]
 set split_count 0
+set halfway_buffers {}
 for {set round 0} {$round < 3} {incr round} {
   sta::find_timing
   set to_split {}
@@ -233,8 +234,24 @@ for {set round 0} {$round < 3} {incr round} {
       $iterm connect $branch
       [$iterm getInst] setDoNotTouch $frozen
     }
-    set far_centre [lindex $seeds 1]
-    $buffer setLocation [expr {int([lindex $far_centre 0])}] [expr {int([lindex $far_centre 1])}]
+    # Far from the net above, the buffer is a BUFx24 and stands halfway, so
+    # that neither of its wires is long (route-4: 71 ps at its input across
+    # 110 um). The leaf step below leaves it there.
+    lassign [lindex $seeds 1] far_x far_y
+    set parent_driver ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set parent_driver $iterm }
+    }
+    if {$parent_driver ne ""} {
+      lassign [lrange [$parent_driver getAvgXY] 1 2] parent_x parent_y
+      if {abs($far_x - $parent_x) + abs($far_y - $parent_y) > 60 * $dbu} {
+        set far_x [expr {($far_x + $parent_x) / 2}]
+        set far_y [expr {($far_y + $parent_y) / 2}]
+        $buffer swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+        lappend halfway_buffers [$buffer getName]
+      }
+    }
+    $buffer setLocation [expr {int($far_x)}] [expr {int($far_y)}]
     $buffer setPlacementStatus PLACED
   }
   puts "Long clock nets split in round [expr {$round + 1}]: [llength $to_split]"
@@ -256,6 +273,7 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend sinks $iterm }
   }
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0} continue
+  if {[$driver getName] in $halfway_buffers} continue
   set leaf 1
   foreach iterm $sinks {
     set inst [$iterm getInst]

@@ -23,6 +23,14 @@ write_stage global_place
 source [file dirname [info script]]/scan_stitch.tcl
 write_stage stitched
 
+# Tie cells
+# Synthesis leaves one tie cell of each kind for the whole design. Routed, the
+# tie-high net reached the reset synchronizers with 825 ps of slew (route-4),
+# and the repair after routing then cost a second detailed route. Each tie
+# load now gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+
 # Electrical repair and legalization
 # Port buffers come after stitching, which connects the scan ports.
 buffer_ports
