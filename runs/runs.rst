@@ -258,3 +258,13 @@ tree. Area is the standard-cell area after the stage.
      - not routed
      - see record
      - ``route-4.rst``
+   * - route-5
+     - 8ec68e3, clean checkout
+     - detailed route (stopped before the ECO)
+     - +15.2 (extracted)
+     - 0
+     - +1.0 (FF), -0.6 (SS)
+     - 0
+     - 0
+     - see record
+     - ``route-5.rst``
