@@ -299,34 +299,44 @@ estimate_parasitics -placement
 # Strong drivers on loaded clock nets
 # A net between clock buffers that read over 40 ps here came out at 71 ps
 # once routed (the ungated branch's root net, seven loads over 110 um, with
-# 45 ps at its own driver), so such a net gets a BUFx24.
-sta::find_timing
-set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set upsized 0
-foreach sta_net [get_nets *] {
-  set net [sta::sta_to_db_net $sta_net]
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $sta_net] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
+# 45 ps at its own driver). In route-5 nets that read under 40 ps came out
+# 1.5 to 1.8 times their estimate (up to 71.8 ps at TT on the u_cg_wswr leaf
+# buffers), so a net whose buffer inputs read over 30 ps here gets a BUFx24:
+# 30 ps read 1.8 times is 54 ps, under the 60 ps at TT. The pass runs again
+# once the SRAM clock buffers hang on the nets above their leaves, since they
+# load those nets after the first pass.
+proc strengthen_clock_drivers {limit} {
+  sta::find_timing
+  set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+  set upsized 0
+  foreach sta_net [get_nets *] {
+    set net [sta::sta_to_db_net $sta_net]
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isSequential]} continue
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
-    if {[[[$iterm getInst] getMaster] isSequential]} continue
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $worst <= $limit} continue
+    if {[[$driver getMaster] getName] eq [$strong_buffer getName]} continue
+    puts [format "Clock net %s: %.1f ps at a buffer input, driver %s becomes %s" [$net getName] $worst \
+      [[$driver getMaster] getName] [$strong_buffer getName]]
+    $driver swapMaster $strong_buffer
+    incr upsized
   }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $worst <= 40} continue
-  if {[[$driver getMaster] getName] eq [$strong_buffer getName]} continue
-  puts [format "Clock net %s: %.1f ps at a buffer input, driver %s becomes %s" [$net getName] $worst \
-    [[$driver getMaster] getName] [$strong_buffer getName]]
-  $driver swapMaster $strong_buffer
-  incr upsized
+  puts "Clock drivers made stronger: $upsized"
+  detailed_placement
+  estimate_parasitics -placement
 }
-puts "Clock drivers made stronger: $upsized"
-detailed_placement
-estimate_parasitics -placement
+set strong_driver_limit 30
+sta::set_cmd_scene [sta::find_scene ss]
+strengthen_clock_drivers $strong_driver_limit
 
 # SRAM clock pins back on their branches
 # The workspace SRAMs go on the read-capture branch (u_cg_wsrd), the others on
@@ -417,6 +427,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
+sta::set_cmd_scene [sta::find_scene ss]
+strengthen_clock_drivers $strong_driver_limit
 report_clock_figures "Tree"
 
 # Timing repair at both corners

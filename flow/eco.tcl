@@ -17,11 +17,52 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 puts "Routed design rules: $slew_misses slew, $cap_misses capacitance misses"
 
+# Clock slew on the routed tree
+# The specification allows 60 ps at every clock pin at TT, and the tree's
+# estimate misses some nets between buffers by up to 1.8 times (route-5).
+# A clock net with a pin over 55 ps at SS here gets a BUFx24 driver: in
+# route-5 a net read 68.0 ps at SS and 63 ps at TT, so 55 ps at SS leaves
+# about 4 ps below the TT limit on either extraction.
+set clock_slew_limit 55
+set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+sta::set_cmd_scene [sta::find_scene ss]
+sta::find_timing
+set clock_upsizes {}
+set clock_slew_left 0
+foreach sta_net [get_nets *] {
+  set net [sta::sta_to_db_net $sta_net]
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -quiet -of_objects $sta_net] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+  }
+  if {$worst <= $clock_slew_limit} continue
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+      || [[$driver getMaster] getName] eq [$strong_buffer getName]} {
+    puts [format "Routed clock net %s: %.1f ps at %s, no stronger driver" [$net getName] $worst $worst_pin]
+    incr clock_slew_left
+    continue
+  }
+  puts [format "Routed clock net %s: %.1f ps at %s, driver %s to %s" [$net getName] $worst $worst_pin \
+    [$driver getName] [$strong_buffer getName]]
+  lappend clock_upsizes $driver
+}
+puts "Routed clock nets over $clock_slew_limit ps at SS: [expr {[llength $clock_upsizes] + $clock_slew_left}],\
+  [llength $clock_upsizes] to strengthen"
+
 # Extraction drops the router's patches, so an unchanged design is passed on
 # as the routed database itself, and a repaired one is written before its
 # own extraction.
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
-    && $slew_misses == 0 && $cap_misses == 0} {
+    && $slew_misses == 0 && $cap_misses == 0 && [llength $clock_upsizes] == 0} {
   puts "ECO: nothing to repair"
   file copy -force $build_dir/route.odb $build_dir/eco.odb
   file mtime $build_dir/eco.odb [clock seconds]
@@ -40,6 +81,7 @@ foreach inst [$block getInsts] {
 # The resizer estimates the nets it touches from their Steiner trees and
 # keeps the extracted figures for the rest.
 global_route -start_incremental
+foreach driver $clock_upsizes { $driver swapMaster $strong_buffer }
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 75
