@@ -429,6 +429,104 @@ repair_clock_nets
 estimate_parasitics -placement
 sta::set_cmd_scene [sta::find_scene ss]
 strengthen_clock_drivers $strong_driver_limit
+
+# Wide nets between buffers in two halves
+# The tree builder's top levels can leave one net driving 16 buffers across
+# 40 um or more, where even a BUFx24 leaves a slow far end: clknet_0_clk_wswr
+# (16 BUFx12 over 38 x 40 um) read 71.8 ps at TT in route-5, and on two global
+# routes of one placement 81.5 and under 55 ps at SS. Such a net is split in
+# two by location. The driver moves to the centre of the near half, and the
+# far half gets a BUFx24 of its own at its centre, fed from the driver's input
+# net, so that the depth of the branch stays the same. Nets that feed SRAM
+# clock buffers are left as they are, since those feeds were chosen above by
+# their arrival.
+proc split_wide_clock_nets {min_loads min_span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strong_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+  set wide {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    set all_buffers 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} { set driver $inst; continue }
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} {
+        set all_buffers 0
+      }
+      lappend loads $iterm
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne [$strong_buffer getName]} continue
+    if {!$all_buffers || [llength $loads] < $min_loads} continue
+    set xs [lmap iterm $loads { lindex [$iterm getAvgXY] 1 }]
+    set ys [lmap iterm $loads { lindex [$iterm getAvgXY] 2 }]
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span <= $min_span} continue
+    lappend wide [list $net $driver $loads $span]
+  }
+  set count 0
+  foreach entry $wide {
+    lassign $entry net driver loads span
+    # Two groups by location, seeded with the two loads farthest apart
+    set points [lmap iterm $loads { lrange [$iterm getAvgXY] 1 2 }]
+    set widest -1
+    foreach a $points {
+      foreach b $points {
+        set distance [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+        if {$distance > $widest} { set widest $distance; set seeds [list $a $b] }
+      }
+    }
+    for {set pass 0} {$pass < 5} {incr pass} {
+      set groups [list {} {}]
+      set group_points [list {} {}]
+      lassign $seeds seed_a seed_b
+      foreach iterm $loads point $points {
+        set to_a [expr {abs([lindex $point 0] - [lindex $seed_a 0]) + abs([lindex $point 1] - [lindex $seed_a 1])}]
+        set to_b [expr {abs([lindex $point 0] - [lindex $seed_b 0]) + abs([lindex $point 1] - [lindex $seed_b 1])}]
+        set side [expr {$to_a <= $to_b ? 0 : 1}]
+        lset groups $side [concat [lindex $groups $side] [list $iterm]]
+        lset group_points $side [concat [lindex $group_points $side] [list $point]]
+      }
+      set seeds [lmap pts $group_points {
+        list [expr {[tcl::mathop::+ {*}[lmap p $pts { lindex $p 0 }]] / [llength $pts]}] \
+             [expr {[tcl::mathop::+ {*}[lmap p $pts { lindex $p 1 }]] / [llength $pts]}]
+      }]
+    }
+    lassign [lrange [[$driver findITerm Y] getAvgXY] 1 2] driver_x driver_y
+    lassign $seeds seed_a seed_b
+    lassign $groups near far
+    if {abs([lindex $seed_b 0] - $driver_x) + abs([lindex $seed_b 1] - $driver_y) <
+        abs([lindex $seed_a 0] - $driver_x) + abs([lindex $seed_a 1] - $driver_y)} {
+      lassign [list $far $near] near far
+      set seeds [list $seed_b $seed_a]
+    }
+    incr count
+    set buffer [odb::dbInst_create $block $strong_buffer clkbuf_half_$count]
+    set branch [odb::dbNet_create $block clknet_half_$count]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lassign [lindex $seeds 0] near_x near_y
+    lassign [lindex $seeds 1] far_x far_y
+    $driver setLocation [expr {int($near_x)}] [expr {int($near_y)}]
+    $driver setPlacementStatus PLACED
+    $buffer setLocation [expr {int($far_x)}] [expr {int($far_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "Wide clock net %s: %d buffers over %.1f um, %d of them on %s" [$net getName] \
+      [llength $loads] $span [llength $far] [$branch getName]]
+  }
+  puts "Wide clock nets split: $count"
+  detailed_placement
+  estimate_parasitics -placement
+}
+split_wide_clock_nets 8 40
 report_clock_figures "Tree"
 
 # Timing repair at both corners
