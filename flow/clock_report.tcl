@@ -56,12 +56,16 @@ proc report_clock_figures {label} {
   set worst 0.0
   set worst_pin ""
   set over 0
+  set slow_pins {}
   foreach sta_net [get_nets *] {
     set net [sta::sta_to_db_net $sta_net]
     if {[$net getSigType] ne "CLOCK"} continue
     foreach pin [get_pins -quiet -of_objects $sta_net] {
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > 50} { incr over }
+      if {$slew > 50} {
+        incr over
+        lappend slow_pins [list $slew [get_full_name $pin] [$net getName]]
+      }
       if {$slew > $worst} {
         set worst $slew
         set worst_pin [get_full_name $pin]
@@ -69,4 +73,7 @@ proc report_clock_figures {label} {
     }
   }
   puts [format "%s clock slew at ss: worst %.1f ps at %s, %d pins over 50 ps" $label $worst $worst_pin $over]
+  foreach entry [lrange [lsort -real -decreasing -index 0 $slow_pins] 0 11] {
+    puts [format "%s clock slew over 50 ps: %.1f ps at %s on %s" $label {*}$entry]
+  }
 }

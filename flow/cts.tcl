@@ -435,9 +435,8 @@ strengthen_clock_drivers $strong_driver_limit
 # 40 um or more, where even a BUFx24 leaves a slow far end: clknet_0_clk_wswr
 # (16 BUFx12 over 38 x 40 um) read 71.8 ps at TT in route-5, and on two global
 # routes of one placement 81.5 and under 55 ps at SS. Such a net is split in
-# two by location. The driver moves to the centre of the near half, and the
-# far half gets a BUFx24 of its own at its centre, fed from the driver's input
-# net, so that the depth of the branch stays the same. Nets that feed SRAM
+# two by location, and the far half gets a BUFx24 of its own fed from the
+# driver's input net, so that the depth of the branch stays the same. Nets that feed SRAM
 # clock buffers are left as they are, since those feeds were chosen above by
 # their arrival.
 proc split_wide_clock_nets {min_loads min_span} {
@@ -513,10 +512,21 @@ proc split_wide_clock_nets {min_loads min_span} {
       $iterm disconnect
       $iterm connect $branch
     }
-    lassign [lindex $seeds 0] near_x near_y
-    lassign [lindex $seeds 1] far_x far_y
-    $driver setLocation [expr {int($near_x)}] [expr {int($near_y)}]
-    $driver setPlacementStatus PLACED
+    # Below a clock gate the halves' buffers stay together beside the old
+    # driver, since a long wire on the gate's own output came to 64.5 ps on
+    # a trial; below a buffer each stands at the centre of its half.
+    set parent_driver ""
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set parent_driver [$iterm getInst] }
+    }
+    if {$parent_driver ne "" && [string match BUF* [[$parent_driver getMaster] getName]]} {
+      lassign [lindex $seeds 0] near_x near_y
+      lassign [lindex $seeds 1] far_x far_y
+      $driver setLocation [expr {int($near_x)}] [expr {int($near_y)}]
+      $driver setPlacementStatus PLACED
+    } else {
+      lassign [list $driver_x $driver_y] far_x far_y
+    }
     $buffer setLocation [expr {int($far_x)}] [expr {int($far_y)}]
     $buffer setPlacementStatus PLACED
     puts [format "Wide clock net %s: %d buffers over %.1f um, %d of them on %s" [$net getName] \
