@@ -10,6 +10,15 @@ synth = "$flow/synth.v"
 odb = "$flow/6_final.odb"
 gds = "$flow/6_final.gds"
 
+# Hand-off views committed under views/, equal to a fresh build of them
+[[rebuilt]]
+committed = "views/ibdfe.lef"
+built = "$flow/views/ibdfe.lef"
+
+[[rebuilt]]
+committed = "views/ibdfe_*.lib"
+built = "$flow/views/ibdfe_*.lib"
+
 # Modes
 [[mode]]
 name = "func"
