@@ -20,16 +20,18 @@ the block's registers take the clock leaves 50 ps less for the input paths
 inside the block, and a demapper that captures 50 ps later eats 50 ps of the
 symbol outputs' hold margin.
 
-The arrivals below come from the sign-off timing of the routed design at the
-commit that the README names (run signoff-2). They are estimates until the
-design is signed off.
+The arrivals below are the mean arrivals at the block's registers in the
+heads of the Liberty models of run signoff-3 (SS and FF), and of a TT model
+written the same way from the same database (``flow/views_liberty.tcl`` with
+``KIT_CORNERS=tt``, not delivered). They count from the block's clock pin,
+with no driving cell, as the models do.
 
 ======  ============================  ============================
 corner  ``core_clk`` mean arrival     ``apb_clk`` mean arrival
 ======  ============================  ============================
-SS      264 ps                        58 ps
-TT      203 ps                        44 ps
-FF      169 ps                        37 ps
+SS      248.9 ps                      49.1 ps
+TT      197.1 ps                      38.5 ps
+FF      168.9 ps                      33.0 ps
 ======  ============================  ============================
 
 Port budgets
@@ -119,10 +121,8 @@ The die is 200.88 x 133.92 um (26,901.8 um2) and holds a core of
 the top level places the block by its die outline. The seven SRAMs stand
 along the north edge of the core.
 
-No routed build of this die exists yet. Unless noted, the layout figures
-below come from the eco-2 build, whose die was 198.72 x 133.92 um
-(26,612.6 um2) with the core at (2.16, 2.16) um, and the views of that build
-carry the same outline.
+The layout figures below come from the build of run signoff-3, which has
+this outline, unless noted.
 
 Pins
 ~~~~
@@ -137,25 +137,24 @@ the table under Trial of the views.
 The flow fixes the edge and the layer of every port, not the order along the
 edge. The pin placer puts each pin next to the logic that it serves, so the
 bits of a bus are not in index order, and the sample and weight pins are
-interleaved over the west edge. The spans below are those of eco-2's final
-DEF. The new die moves the east pins to x = 200.88 um, and a new build will
-also choose the positions along every edge afresh. The top level must
-therefore take the pin positions from the abstract of the build that it
-receives.
+interleaved over the west edge. The spans below are those of the final DEF
+of run signoff-3. Another build may choose the positions along every edge
+afresh, so the top level must take the pin positions from the abstract of
+the build that it receives.
 
 ======  =====  ===============================================  ====  =====================
-edge    layer  ports                                            pins  eco-2 span (um)
+edge    layer  ports                                            pins  signoff-3 span (um)
 ======  =====  ===============================================  ====  =====================
-west    M4     ``samples_data[95:0]``, ``samples_valid``,       98    y 74.988 to 114.540
+west    M4     ``samples_data[95:0]``, ``samples_valid``,       98    y 74.988 to 114.828
                ``samples_ready``
-west    M4     ``weights_data[63:0]``, ``weights_valid``,       66    y 86.508 to 124.524
+west    M4     ``weights_data[63:0]``, ``weights_valid``,       66    y 86.412 to 124.140
                ``weights_ready``
-east    M4     ``symbols_data[63:0]``, ``symbols_last``,        67    y 14.796 to 61.644
+east    M4     ``symbols_data[63:0]``, ``symbols_last``,        67    y 15.372 to 61.644
                ``symbols_valid``, ``symbols_ready``
-south   M5     ``scan_in[15:0]``, ``scan_en``                   17    x 4.044 to 9.324
-south   M5     ``scan_out[15:0]``                               16    x 36.108 to 37.548
+south   M5     ``scan_in[15:0]``, ``scan_en``                   17    x 4.044 to 13.356
+south   M5     ``scan_out[15:0]``                               16    x 40.716 to 42.156
 south   M5     ``core_clk``                                     1     x 61.644
-south   M5     the 81 APB ports, ``apb_clk``, ``core_rst_n``,   84    x 158.508 to 191.724
+south   M5     the 81 APB ports, ``apb_clk``, ``core_rst_n``,   84    x 159.948 to 196.620
                ``apb_rst_n``
 inside  M7     ``VDD``, ``VSS``                                 2     18 straps each
 ======  =====  ===============================================  ====  =====================
@@ -167,9 +166,8 @@ Supply
 0.192 um apart and repeated every 10.8 um, running from y = 2.151 to
 131.769 um (``flow/pdn.tcl``, offset 2.0 um from the core's west edge). In
 the current floorplan the strap centres are at x = 5.240 + 10.8n um for
-``VSS`` and x = 5.976 + 10.8n um for ``VDD`` (n = 0 to 17), which a build of
-the grid stage at the current commit confirms. In eco-2, with the core
-1.08 um further west, they are at 4.160 + 10.8n and 4.896 + 10.8n um.
+``VSS`` and x = 5.976 + 10.8n um for ``VDD`` (n = 0 to 17), which the
+final DEF of run signoff-3 confirms.
 
 M8 is horizontal in this kit, so the top level's M8 straps cross the block
 from west to east and land on every M7 strap of their own net. A strap at any
@@ -182,23 +180,24 @@ abstract leaves V7 and M8 free over the whole block.
 IR drop
 ~~~~~~~
 
-In run signoff-2, sign-off measured a static drop of 0.81% (5.69 mV) on
-``VDD`` and 0.91% (6.37 mV) on ``VSS``, at the 62.5 mW of ``test=workload``
-at TT and 0.7 V. The figure is an estimate, because the SRAMs' power is that
-of their typical-only views plus the fixed figures of the sign-off limits
-(2.5 to 6.0 mW a macro). Against the limit of 2% (14 mV) the block uses
-0.91%, or 45% of the budget, which leaves 1.09% (7.6 mV) for the top level's
-grid down to the straps.
+In run signoff-3, sign-off measured a static drop of 1.33% (9.31 mV), the
+worse of ``VDD`` and ``VSS``, at the 62.1 mW of ``test=workload`` at TT and
+0.7 V. The figure is an estimate, because the SRAMs' power is that of their
+typical-only views plus the fixed figures of the sign-off limits (2.5 to
+6.0 mW a macro). Against the limit of 2% (14 mV) the block uses 1.33%, or
+66% of the budget, which leaves 0.67% (4.7 mV) for the top level's grid down
+to the straps. (Run signoff-2, of an earlier build with the same grid, read
+0.91%.)
 
 Sign-off took both nets as ideal supplies over their 18 M7 pin shapes, that
 is along the whole length of every strap. The drop along a strap between two
 of the top level's M8 crossings is therefore not in the figure above and
-comes out of the top level's share. We estimated it from the currents that
+comes out of the top level's share. It is estimated here from the currents that
 signoff-2 found in each strap (up to 13 mA, 89 mA in all per net, most of it
 in the straps over the workspace SRAMs) and sign-off's 0.401 ohm per square
 for M7, taking the worst alignment of the top level's grid to the block and
 ignoring the block's M5 and M6 straps, which makes the estimate somewhat
-pessimistic.
+pessimistic. The strap currents of signoff-3 were not read again.
 
 =============================  ============================
 M8 pitch of each net           largest drop along a strap
@@ -209,8 +208,8 @@ M8 pitch of each net           largest drop along a strap
 =============================  ============================
 
 A ``VDD`` and a ``VSS`` M8 strap every 5.4 um over the block keep the straps'
-share small. At 10.8 um the straps alone take most of the 7.6 mV that is
-left.
+share small (1.5 mV of the 4.7 mV left). At 10.8 um the straps alone would
+take more than is left.
 
 Scan
 ----
@@ -224,12 +223,16 @@ budgets are under Port budgets.
 Chains 0 to 2 hold 474 flops and chains 3 to 15 hold 473, 7,571 in all, each
 an ``SDFHx1_ASAP7_75t_L``. The ten flops of the synchronizers and reset
 synchronizers are not scanned. These figures come from the chain list of the
-eco-2 build, and a trace of its final netlist from every ``scan_in`` to its
-``scan_out`` gave the same lengths and end flops.
+signoff-3 build, and the scan shift simulation of its final netlist, which
+shifts through every chain from ``scan_in`` to ``scan_out``, found the same
+lengths. An earlier build (eco-2) was also traced flop by flop, which gave
+the same lengths and end flops as its list.
 
 Every chain begins and ends on ``core_clk``, which times the scan ports.
 Chain 0 alone passes through the ``apb_clk`` domain, between two lockup
-latches (``DLLx1_ASAP7_75t_L``):
+latches (``DLLx1_ASAP7_75t_L``). The positions below are those of eco-2's
+trace; the stitch orders the flops by location, so another build may move
+them, and signoff-3's netlist was not traced for them:
 
 =====================  ==========  =================================
 position in chain 0    clock       cells
@@ -248,7 +251,7 @@ two clocks, so the tester must pulse ``core_clk`` and ``apb_clk`` in phase
 during shift.
 
 ``SDFHx1`` has only an inverting output, ``QN``, and each flop drives the next
-scan input from it. The eco-2 netlist has buffers but no inverters between
+scan input from it. The eco-2 netlist had buffers but no inverters between
 the flops of a chain, and the latches do not invert. A bit is therefore
 inverted once for every flop that it passes, so chains 3 to 15 (odd length)
 return their input inverted and chains 0 to 2 return it unchanged. Flop k of
@@ -270,11 +273,11 @@ Chain list
 has one line per chain with four fields separated by spaces: chain number,
 flop count, first flop (next to ``scan_in``) and last flop (driving
 ``scan_out``). Instance names are written as in the database and the DEF,
-with a backslash before each bracket. The first line of eco-2's list is
+with a backslash before each bracket. The first line of signoff-3's list is
 
 .. code-block:: text
 
-   0 474 u_apb_regs.response_data\[6\]$_SDFFCE_PP0P_ u_weighting.lanes\[0\].u_lane.sb_i_lh\[3\]$_DFF_P_
+   0 474 u_apb_regs.block_count\[24\]$_SDFFE_PP0P_ u_weighting.lanes\[0\].u_lane.iq_outer\[16\]$_DFF_P_
 
 The list gives neither the flops in between nor the lockup latches, so a
 pattern tool takes the full order from ``ibdfe.v``.
@@ -339,14 +342,14 @@ derates.
 A Liberty pin has one clock-to-output arc for both checks. The SS model holds
 the late arrival and the FF model the early one, so output setup is exact at
 SS and output hold is exact at FF. Output hold at SS and output setup at FF
-come out optimistic at the top level (by up to 260 ps on ``samples_ready``)
+come out optimistic at the top level (by up to 235 ps on ``samples_ready``)
 and must be taken from the block's own figures instead. The head of each model
 gives those figures, with the mean clock arrivals at the block's registers.
 Its budgets count from the mean arrival, whereas sign-off counts from the
 register nearest the mean, with derates, which moved the figures of the run
 below by up to 17 ps.
 
-The model's area is the die outline (26,613 um2), and VDD and VSS are power
+The model's area is the die outline (26,901.8 um2), and VDD and VSS are power
 pins. No port's paths reach an SRAM, so no arc rests on the typical-only SRAM
 views. A pin whose paths did would be marked ``estimate`` in the model.
 
@@ -364,10 +367,11 @@ edge), on an obstruction over a signal pin, on a port without a setup or hold
 path, on a negative slack, and on a model figure more than 2 ps from the
 block's own.
 
-The trial was run on the eco-2 build of commit 1382507 (the routed database
-as it is now). The models' heads gave mean arrivals of 240.0 ps for
-``core_clk`` and 48.8 ps for ``apb_clk`` at SS, and 159.5 and 32.6 ps at FF.
-The abstract's 351 pins equal those of the DEF.
+The trial ran in run signoff-3, on the views of the build of commit 9a19f44,
+and passed at both corners. The models' heads gave mean arrivals of 248.9 ps
+for ``core_clk`` and 49.1 ps for ``apb_clk`` at SS, and 168.9 and 33.0 ps at
+FF. The abstract's 351 pins equal those of the final DEF, and no obstruction
+covers a signal pin.
 
 ======  =====  =========  =========
 edge    layer  direction  pins
@@ -382,25 +386,26 @@ inside  M7     supply     2
 ======  =====  =========  =========
 
 Slack in ps from the models at the top level. The figures marked with an
-asterisk are the block's own, where the model is optimistic. The SS and FF
-models agreed with the block's own figures within 0.5 ps everywhere else.
+asterisk are the block's own, where the model is optimistic (output hold at
+SS and output setup at FF, by up to 235 ps on ``samples_ready``). The SS and
+FF models agreed with the block's own figures within 0.5 ps everywhere else.
 
 =========  ====  ======  =========  ========  =========  ========
 interface  dir   budget  SS setup   SS hold   FF setup   FF hold
 =========  ====  ======  =========  ========  =========  ========
-samples    in    376     90.8       49.3      260.4      14.2
-samples    out   376     78.2       180.5 *   222.3 *    103.4
-weights    in    470     62.3       64.0      200.0      17.8
-weights    out   470     59.9       140.0 *   181.9 *    75.5
-symbols    in    423     71.1       80.9      237.8      36.3
-symbols    out   423     172.6      48.2 *    288.8 *    16.9
-APB        in    4500    5177.2     42.6      5315.0     14.7
-APB        out   4500    5312.1     73.5 *    5389.5 *   33.8
-scan       in    376     279.1      27.3      368.9      17.3
-scan       out   376     220.3      82.2 *    353.3 *    37.0
+samples    in    376     66.4       53.9      237.7      18.1
+samples    out   376     106.6      186.9 *   273.3 *    92.6
+weights    in    470     72.1       53.4      239.5      13.7
+weights    out   470     75.4       124.7 *   214.0 *    62.1
+symbols    in    423     66.6       64.4      202.0      23.9
+symbols    out   423     171.8      43.2 *    320.6 *    14.1
+APB        in    4500    5149.5     39.3      5298.0     13.6
+APB        out   4500    5318.5     73.6 *    5391.8 *   33.3
+scan       in    376     274.3      38.2      354.3      17.9
+scan       out   376     218.1      109.0 *   348.7 *    52.1
 =========  ====  ======  =========  ========  =========  ========
 
-The trial was seen to fail on an abstract with ``weights_data[0]`` moved to
+On the eco-2 build, the trial was seen to fail on an abstract with ``weights_data[0]`` moved to
 the east edge (its edge differs from the DEF, and the obstruction covers it),
 on an SS model without the setup arc of ``samples_data[5]`` (no setup path),
 and with the FF model or the DEF missing.
@@ -424,9 +429,6 @@ following:
 - A flat timing run of a top level with the block's netlist and parasitics.
   The block is timed alone against its budgets, and the models only in the
   trial's test top.
-- The die of 200.88 x 133.92 um, which has been floorplanned but not routed.
-  The layout and view figures here are those of eco-2 and its narrower die
-  unless noted.
 - IR drop with the top level's M8 straps. Sign-off fed the M7 straps as ideal
   supplies, and the drop along the straps above is our estimate.
 - Current density in the straps and in the V7 arrays, which sign-off does not
@@ -439,4 +441,5 @@ following:
   the lockup latches were checked for in-phase clocks in a zero-delay shift
   simulation only.
 - The chain list against the netlist. The views step copies it unchecked,
-  and only eco-2's list was compared with a trace of its final netlist.
+  and only eco-2's list was compared with a trace of its final netlist;
+  signoff-3's chains were checked by the shift simulation alone.

@@ -570,14 +570,47 @@ and fails on any change of an operand register on an idle ``core_clk`` edge
 in ``test=idle`` and ``test=onepass``.
 
 ==============================  ==================  ==================
-figure (eco-2, TT)              measured            limit
+figure (signoff-3, TT)          measured            limit
 ==============================  ==================  ==================
-full load, standard cells       21.325 mW
-idle, standard cells            1.421 mW (6.7%)     15% of full load
-one-pass, standard cells        6.745 mW (31.6%)    50% of full load
+full load, standard cells       20.902 mW
+idle, standard cells            1.576 mW (7.5%)     15% of full load
+one-pass, standard cells        6.739 mW (32.2%)    50% of full load
 operand bits watched            821
 operand changes while idle      0                   0
 ==============================  ==================  ==================
 
 The activity comes from a zero-delay simulation, so glitch power is left
 out, and the SRAMs' share rests on their typical-only views.
+
+Power figures
+~~~~~~~~~~~~~
+
+``scripts/checks/power_figures.sh`` (``make power-figures``, part of
+``make signoff``) reads the same three VCDs with the final netlist and SPEF
+at TT, SS and FF, one OpenROAD session a test and corner. Figures in mW from
+run signoff-3 (commit 9a19f44); the SRAM column, and every total, is an
+estimate, because the SRAMs have typical-only views that serve every corner:
+
+=========  ======  =======  =======  ==============  ========  =========  =======
+test       corner    total    SRAMs  standard cells  internal  switching  leakage
+=========  ======  =======  =======  ==============  ========  =========  =======
+idle       TT        2.479    0.902           1.576     0.975      0.363    0.238
+idle       SS        3.990    0.902           3.088     0.873      0.285    1.929
+idle       FF        2.861    0.902           1.959     1.361      0.460    0.138
+one-pass   TT       12.243    5.504           6.739     4.130      2.404    0.206
+one-pass   SS       12.670    5.504           7.166     3.634      1.861    1.671
+one-pass   FF       14.391    5.504           8.887     5.651      3.116    0.119
+full load  TT       38.169   17.267          20.902    12.677      8.047    0.177
+full load  SS       36.045   17.267          18.778    11.126      6.217    1.435
+full load  FF       45.115   17.267          27.848    17.275     10.470    0.103
+=========  ======  =======  =======  ==============  ========  =========  =======
+
+The corners are those of the standard-cell Liberty files: TT at 0.7 V and
+25 C, SS at 0.63 V and 100 C, FF at 0.77 V and 0 C. Leakage at SS is about
+eight times that at TT, so the idle block draws most at SS. Sign-off's power
+check reports 62.1 mW for ``test=workload`` at TT, of which 41.7 mW in the
+SRAMs: it adds the fixed SRAM figures of the sign-off limits (2.5 to 6.0 mW a
+macro) to what the SRAM views give, which the figures above do not. Both
+SRAM figures are estimates. Without the SRAMs, sign-off's report comes to
+20.4 mW and the table above to 20.9 mW; the cause of the 0.5 mW between them
+was not looked into.

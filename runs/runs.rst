@@ -268,3 +268,43 @@ tree. Area is the standard-cell area after the stage.
      - 0
      - see record
      - ``route-5.rst``
+   * - cts-7 (20f6532)
+     - 20f6532, clean checkout
+     - global route with repair (stopped)
+     - +12.3
+     - 0
+     - +10.1
+     - 0
+     - not routed
+     - 14,694
+     - ``cts-7.rst``
+   * - cts-7 (b7eddb7)
+     - b7eddb7, clean checkout
+     - detailed route (stopped in the ECO)
+     - +19.6 (extracted)
+     - 0
+     - -4.6 (FF), -0.9 (SS)
+     - 0
+     - 0
+     - 14,699 (tree)
+     - ``cts-7.rst``
+   * - cts-7 (t1, t2)
+     - 4448011, 9a19f44
+     - clock tree, trials on the placed database of b7eddb7
+     - see record
+     - see record
+     - see record
+     - not routed
+     - not routed
+     - see record
+     - ``cts-7.rst``
+   * - signoff-3
+     - 9a19f44, clean checkout (sign-off again at 0c65861)
+     - ``make signoff``: GDS, views, sign-off, own checks
+     - +27.3 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 0
+     - 14,727
+     - ``signoff-3.rst``

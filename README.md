@@ -8,63 +8,94 @@ feedforward and a feedback weight, transforms back and slices with a two-tap
 noise predictor, for one to three passes. Seven SRAMs hold the workspace, the
 received spectrum, the weights and the previous pass's errors.
 
-![placement](runs/place.png)
+![layout](runs/layout.png)
 
-The picture is the routed design of eco-2 (commit 1382507), drawn by
-cell (macros dark grey; registers coloured by unit: transform red, workspace
-ports orange, weighting green, slicer blue, stream ports purple, control
-brown; combinational cells grey).
+The picture is the final GDS of run signoff-3 (commit 9a19f44), metal M2 to
+M7 (M2 blue, M3 green, M4 orange, M5 red, M6 violet, M7 brown), drawn by
+`scripts/picture/layout_png.py`; the brown bands are the M7 supply straps.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (the specification gives
-the outline with it). The flow runs from the RTL to a routed, filled GDS
-with no router marker, and one whole sign-off run in both modes
-(signoff-2, `runs/signoff.csv`) ended SIGNOFF OPEN: 26 checks passed, and
-setup and clock slew stay open. With the own checks, three items are open,
-each in `signoff/pending` with its figure:
+The design is **not signed off**: sign-off passes, and one own check is
+open. `make signoff` in a clean checkout of commit 9a19f44 (run signoff-3)
+built the design from the RTL to the GDS with no router marker and ran the
+whole `signoff` command, which failed only on two rows of the pending list
+under which nothing failed any more. With those rows removed (commit
+0c65861, which changes no input of any flow stage), `make signoff` in the
+same checkout rebuilt nothing and gave
 
-- setup at SS misses by 1.1 ps on one endpoint, from a workspace
-  read-capture register to the butterfly;
-- clock slew at TT is 94.8 ps on 27 of 7,583 clock pins (limit 60), on leaf
-  nets that span up to 90 um;
-- the own clock-tree check reads 89.5 ps of skew at SS (limit 80), from the
-  SRAM clock pins of `u_cg_mem` at 248 ps to the read-capture registers at
-  338 ps.
+```
+SIGNOFF PASS ibdfe: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+```
 
-All three want the next clock tree (shorter leaves, SRAM feed chosen from
-arrival, an earlier read-capture branch); the run records say why.
+Every own check passed except one, which stays in `signoff/pending`:
+
+- clock slew at TT is 74.1 ps (limit 60) at the inputs of six leaf buffers
+  of the `u_cg_wswr` branch, at the far end of one 60 um clock net whose
+  wire alone adds 53 ps. Every register, clock gate and SRAM clock pin is
+  under 60 ps: sign-off's clock check, which reads those 7,583 pins, gives
+  39.3 ps at worst.
+  Three different trees (records route-5 and cts-7) left it; the column
+  needs a buffer at its own centre.
+
+Closed in this run: setup and hold in both modes at SS, TT and FF, clock
+skew and insertion over all sinks, clock-pin slew at every register and
+SRAM, routing, DRC, LVS, IR drop, power, gate-level simulation, equivalence,
+crossings, coverage and mutants, the floorplan and the hand-off views.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block period, three passes, back to back | 7,300 cycles | 7,205 | signoff-2, 1382507 |
-| latency, last sample to last symbol | 7,800 cycles | 7,208 | signoff-2, 1382507 |
-| routed setup WNS, sign-off, every mode and corner | 0 | **-1.1 ps** (1 endpoint, func, SS) | signoff-2, 1382507 |
-| routed hold WNS, sign-off, every mode and corner | 0 | +4.7 ps | signoff-2, 1382507 |
-| clock slew at TT | 60 ps | **94.8 ps** on 27 pins | signoff-2, 1382507 |
-| `core_clk` insertion delay at SS, all 7,511 sinks with the SRAM clock pins | 350 ps | 338.0 ps | eco-2, own check |
-| `core_clk` skew at SS over the same sinks | 80 ps | **89.5 ps** (FF 60.6 ps) | eco-2, own check |
-| data slew, capacitance, fanout | Liberty, SDC | pass | signoff-2 |
-| router markers, DRC, LVS | 0, pass, pass | 0 (router and sign-off's checker), pass (56 of 280 windows), pass (metal traced to the cells' pins; no device extraction on this kit) | eco-2, signoff-2 |
-| gate-level simulation, equivalence (netlist and RTL), crossings, structure | pass | pass (24 runs; both equivalence checks; five crossing items) | signoff-2 |
-| static IR drop | 2% | 0.91% (6.4 mV, estimate) | signoff-2 |
-| power of `test=workload` at TT | | 62.5 mW, 41.7 mW of it in the SRAMs (estimate: typical-only SRAM model) | signoff-2 |
-| standard-cell power, idle and one-pass against full load | 15%, 50% | 6.7% (1.421 of 21.325 mW), 31.6% (6.745 mW) | eco-2, own check |
-| multiplier operand toggles while the unit is idle | 0 | 0 on 821 operand bits (`test=idle`, `test=onepass`) | eco-2, own check |
-| flops behind clock gates | 90% | 98.5% (7,465 of 7,581) | eco-2, own check |
-| SLVT share of cells | 25% | 6.9% (5,693 of 82,201) | eco-2, own check |
-| outline 3:2 at 54% utilization | 3:2, 54% | die 198.72 x 133.92 um (26,612.6 um2), core 194.4 x 129.6 um (1.50), 54.09% at the floorplan | eco-2, own check |
-| pins, macros, chains against the floorplan | pass | pass (349 pins, 7 SRAMs, 16 chains) | eco-2, own check |
-| scan chains | 16 | 16 of 473 or 474 flops, shift simulation passes | eco-2, own check |
-| four-state reset simulation | no unknown control output | pass | own check |
-| RTL coverage, lines and branches | 90%, 90% | 99.6%, 99.0% | signoff-2, also in CI |
-| mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (the survivors are discussed in the verification plan) | signoff-2, also in CI |
+| block period, three passes, back to back | 7,300 cycles | 7,205 | signoff-3, 9a19f44 |
+| latency, last sample to last symbol | 7,800 cycles | 7,208 | signoff-3, 9a19f44 |
+| routed setup WNS, sign-off, every mode and corner | 0 | +27.3 ps (func, SS) | signoff-3, 9a19f44 |
+| routed hold WNS, sign-off, every mode and corner | 0 | +5.7 ps (FF) | signoff-3, 9a19f44 |
+| clock slew at TT, register and SRAM clock pins (sign-off) | 60 ps | 39.3 ps | signoff-3, 9a19f44 |
+| clock slew at TT, every pin of the tree (own check) | 60 ps | **74.1 ps** on 6 of 10,255 pins | signoff-3, 9a19f44 |
+| `core_clk` insertion delay at SS, all 7,511 sinks with the SRAM clock pins | 350 ps | 306.1 ps | signoff-3, own check |
+| `core_clk` skew over the same sinks, SS and FF | 80 ps | 55.9 ps (SS), 40.8 ps (FF) | signoff-3, own check |
+| data slew, capacitance, fanout | Liberty, SDC | pass | signoff-3 |
+| router markers, DRC, LVS | 0, pass, pass | 0 (router and sign-off's checker), pass (59 of 294 windows), pass (metal traced to the cells' pins; no device extraction on this kit) | signoff-3 |
+| gate-level simulation, equivalence (netlist and RTL), crossings, structure | pass | pass (24 runs; both equivalence checks; five crossing items) | signoff-3 |
+| static IR drop | 2% | 1.33% (9.3 mV, estimate) | signoff-3 |
+| power of `test=workload` at TT | | 62.1 mW, 41.7 mW of it in the SRAMs (estimate: typical-only SRAM model) | signoff-3 |
+| standard-cell power, idle and one-pass against full load | 15%, 50% | 7.5% (1.576 of 20.902 mW), 32.2% (6.739 mW) | signoff-3, own check |
+| power at TT: idle, one-pass, full load (SS and FF in the verification plan) | | 2.48, 12.24, 38.17 mW, of which SRAMs 0.90, 5.50, 17.27 mW (estimate) | signoff-3, own check |
+| multiplier operand toggles while the unit is idle | 0 | 0 on 821 operand bits (`test=idle`, `test=onepass`) | signoff-3, own check |
+| hand-off views read into a test top (abstract against the DEF, port slack against the budgets at SS and FF) | pass | pass (351 pins, 0 differences; worst setup 66.4 ps, hold 13.6 ps) | signoff-3, own check |
+| flops behind clock gates | 90% | 98.5% (7,465 of 7,581) | signoff-3, own check |
+| SLVT share of cells | 25% | 6.4% (5,287 of 81,976) | signoff-3, own check |
+| outline 3:2 at 54% utilization | 3:2, 54% | die 200.88 x 133.92 um (26,901.8 um2, 1.500), core 194.4 x 129.6 um (1.500), 54.09% at the floorplan, 58.5% placed | signoff-3, own check |
+| pins, macros, chains against the floorplan | pass | pass (349 pins, 7 SRAMs, 16 chains) | signoff-3, own check |
+| scan chains | 16 | 16 of 473 or 474 flops, shift simulation passes | signoff-3, own check |
+| four-state reset simulation | no unknown control output | pass | signoff-3, own check |
+| RTL coverage, lines and branches | 90%, 90% | 99.6%, 99.0% | signoff-3, also in CI |
+| mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (the survivors are discussed in the verification plan) | signoff-3, also in CI |
 
-Run names refer to the records in `runs/`; every figure of eco-2 and
-signoff-2 comes from one build of commit 1382507, whose RTL is that of
-commit 6412195 (later commits change only documents and CI). SRAM timing
+Run names refer to the records in `runs/`; every figure of signoff-3 comes
+from one build, the `make signoff` in a clean checkout of commit 9a19f44,
+whose sign-off and own checks ran again at commit 0c65861 on the same build
+(`runs/signoff-3.rst`). SRAM timing
 and power rest on the kit's typical-only SRAM views (timing derated by
 10%), so every figure that includes an SRAM is an estimate.
+
+## Release 1.0
+
+Release 1.0 is the commit that first holds this paragraph. Its sign-off
+inputs and flow are those of signoff-3; `signoff run signoff/ibdfe.toml
+--release -D flow=build/flow` on its checkout, with the build of signoff-3,
+is stated in the commit that follows it.
+
+## Hand-off views
+
+`make views` writes the views of the final database into `build/flow/views/`:
+the GDS, a LEF abstract, Liberty models of `func` at SS and FF, the netlist,
+the parasitics of each corner, the SDC of `func` and `shift` for the top
+level and the scan chain list. The abstract and the two models are committed
+under `views/`, and sign-off checks that a fresh build gives the same
+(`[[rebuilt]]` in `signoff/ibdfe.toml`). `make views-trial` reads them into a
+test top as a new user would. The integration notes (`doc/integration.rst`)
+give the outline, pins, supply connection, clock arrivals, budgets, resets,
+scan and what was not checked.
 
 ## Layout of the repository
 
@@ -74,18 +105,20 @@ and power rest on the kit's typical-only SRAM views (timing derated by
 | `rtl/` | the RTL, one module per file; `rtl/models/` the SRAM simulation models |
 | `model/` | the bit-exact reference model, the vector generator and the workspace replay |
 | `tests/` | `tb/` the top-level testbench, `unit/` unit benches, `cases/` generated vectors |
-| `constraints/` | the SDC by clock and interface, for `func`, `shift` and the flow |
+| `constraints/` | the SDC by clock and interface, for `func`, `shift` and the flow; `views/` for the hand-off models |
 | `flow/` | synthesis settings and the OpenROAD stages |
-| `scripts/` | the flow's CI checks and the project's own checks |
-| `signoff/` | the sign-off configuration and the locked limits |
-| `runs/` | the run table, run records and the layout picture |
+| `scripts/` | the flow's CI checks, the project's own checks, the views trial and the pictures |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `views/` | the committed LEF abstract and Liberty models |
+| `runs/` | the run table, run records, `signoff.csv` and the layout pictures |
 
 ## Tools
 
 The project needs the `signoff` command installed on this machine (the
 project's sign-off), OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`),
-Yosys with its slang frontend, Verilator, Icarus Verilog, KLayout and Python 3
-with NumPy, all on the PATH.
+Yosys with its slang frontend, Verilator, Icarus Verilog, KLayout with its
+Python module (`$PYTHON_EXE`, for the pictures) and Python 3 with NumPy, all
+on the PATH.
 
 ## Test
 
@@ -98,6 +131,9 @@ runs the model's self-checks and the workspace replay, `signoff run
 its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), `signoff run
 --early` on the placed database and the own checks of the placed design.
+`.ci/run` calls it with an empty HOME. It passed on a clean checkout of
+commit 9a19f44 in 20 min 27 s, with a detailed routing run and a clock-tree
+trial on the same machine; alone, an earlier commit took about 16 minutes.
 `build/` is where everything is built; make it a link to a cache folder if
 the checkout is small.
 
@@ -109,13 +145,13 @@ make signoff
 
 rebuilds the design from the RTL to the GDS (synthesis, floorplan, scan,
 grid, placement, clock tree, global route with repair, detailed route, the
-post-route ECO and the finish stage, about two hours on eight threads and
-up to 27 GB in detailed routing), runs the whole `signoff` command with
-`--record`, and then the own checks: gated flops and SLVT share, clock
-insertion and skew over all sinks at SS and FF in both modes, floorplan,
-pins and chains, the scan shift simulation, the four-state reset
-simulation, the standard-cell power ratios and the idle operand check. It
+post-route ECO and the finish stage), writes the hand-off views, runs the
+whole `signoff` command with `--record`, and then the own checks: gated
+flops and SLVT share, clock insertion, skew and slew over every clock pin at
+SS, TT and FF in both modes, floorplan, pins and chains, the scan shift
+simulation, the four-state reset simulation, the standard-cell power ratios,
+the idle operand check, the trial of the views and the power figures. It
 fails if any of them fails. Only SIGNOFF PASS from the command, with every
-own check passing, signs the design off. The figures above come from its
-stages run one by one (see the signoff-2 record); the target has not yet
-been run from a clean checkout in one go.
+own check passing, signs the design off. On this machine it took 2 h 46 min
+to the end of the sign-off run and about 40 minutes more for the own checks,
+up to 27 GB in detailed routing (run signoff-3).
