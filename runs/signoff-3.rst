@@ -115,3 +115,20 @@ checks were stopped after the clock check, to run them once in full at
 ``make signoff`` therefore ended with an error, from the clock check alone.
 The power figures and the views trial are in the verification plan and the
 integration notes.
+
+Release run
+-----------
+
+Commit 211f997 (the documents of this run) was checked out in the project
+folder, and ``signoff run signoff/ibdfe.toml --release`` read the build of
+this run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   SIGNOFF PASS ibdfe: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The same run in the clean checkout, which has no copy of the locked limits
+beside it, gave ``SIGNOFF PASS ibdfe: 29 passed; not applicable: lock,
+frozen, antenna, levels, faults``.

@@ -80,10 +80,23 @@ and power rest on the kit's typical-only SRAM views (timing derated by
 
 ## Release 1.0
 
-Release 1.0 is the commit that first holds this paragraph. Its sign-off
-inputs and flow are those of signoff-3; `signoff run signoff/ibdfe.toml
---release -D flow=build/flow` on its checkout, with the build of signoff-3,
-is stated in the commit that follows it.
+Release 1.0 is commit 211f997. Its flow and sign-off inputs are those of
+signoff-3, and on its checkout, with the build of signoff-3,
+
+```
+signoff run signoff/ibdfe.toml --release -D flow=<the build of signoff-3>
+```
+
+gave
+
+```
+SIGNOFF PASS ibdfe: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+
+with the lock compared, the committed views equal to the build's
+(`[[rebuilt]]`) and the figures equal to `runs/signoff.csv` (`record`). The
+own clock check's miss above stands: by the project's rule, release 1.0 is
+not signed off until it is closed.
 
 ## Hand-off views
 
