@@ -145,8 +145,8 @@ its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), `signoff run
 --early` on the placed database and the own checks of the placed design.
 `.ci/run` calls it with an empty HOME. It passed on a clean checkout of
-commit 9a19f44 in 20 min 27 s, with a detailed routing run and a clock-tree
-trial on the same machine; alone, an earlier commit took about 16 minutes.
+commit c70cc8e in 15 min 53 s with the machine otherwise idle, and on one of
+9a19f44 in 20 min 27 s beside a detailed routing run.
 `build/` is where everything is built; make it a link to a cache folder if
 the checkout is small.
 
