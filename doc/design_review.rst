@@ -123,3 +123,105 @@ Findings
      - The guard is positions 0 to 63 and the data 64 to 511, in the
        specification, the model, the slicer and the vectors.
      - slicer lane vectors; every top-level case
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The plan for spare cells and the metal-only ECO stage (the specification's
+section of that name) was reviewed in the same way by one reviewer, who
+worked its cases on a trial placement of the spares, on release 1.2's
+finished build and on a first draft of the stage. The plan was then fixed
+as stated below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The first gate of a change file mapped to a spare aborted the stage
+       (ODB-0372, an input cannot leave the dont-touch tie net), with a
+       crash instead of a message.
+     - high
+     - The stage lifts dont-touch on the spare and on the nets that it
+       cuts or joins for the edit only, and reports any database error as
+       a plain message.
+     - dry run eco-dry-1
+   * - E2
+     - After any ECO the spare-cell check fails by design: the dry run
+       leaves two groups incomplete, and the worst distance rises from
+       17.1 to 24.6 um (20.5 um for a control register).
+     - high
+     - The distance limits hold an unused set of groups, that of a release.
+       On a database with spares in use the distances are printed and not
+       judged, and every used spare must drive a net.
+     - spare-cell check on the release build and on the dry run's database
+   * - E3
+     - The held nets' shapes were read as paths and vias only. The router's
+       136,137 patch rectangles of release 1.2's DEF were left out of the
+       scratch session, so new wires could short to them unseen.
+     - high
+     - Held shapes are taken from the DEF's wiring with its patches, and
+       the router's own check runs on the spliced result before it is
+       written.
+     - sign-off's routing and DRC checks on the dry run
+   * - E4
+     - The dry run's RTL change (a read of ``CONTROL`` now ends in an
+       error) contradicts the released testbench, which reads ``CONTROL``
+       as 0 after reset. Bench, gate simulation and the power workload
+       would fail on the dry run.
+     - high
+     - The dry run is judged by the frozen check, equivalence, routing,
+       DRC, LVS and timing, which its configuration names. A real fix
+       carries a testbench patch with its RTL patch. The bench on the
+       patched RTL is recorded as a known difference.
+     - dry run eco-dry-1
+   * - E5
+     - The functions were split by group kind. and2, oa21, aoi21 and
+       oai21 stood only in 13 control groups, and maj, xnor2 and oa22 only
+       in data groups, so a carry fix in the slicer's predictor found no
+       ``maj`` within 30 um.
+     - medium
+     - Every group holds a common set of ten functions (inv, buf, nand2,
+       nor2, nand3, nor3, ao21, oa21, ao22, xor2), which is also the
+       complete set. A fix is written in those functions where it can be.
+       The others are extras of one kind, and the stage stops with a
+       message where none is in reach.
+     - spare-cell check (every group complete); the stage's out-of-reach
+       run
+   * - E6
+     - Using a nor3 as a nor2 needs its third input tied low, but the
+       change file had no way to name the mapped spare's tie net, and the
+       spare-cell check failed such a cell as partly used.
+     - medium
+     - The change file's ``tie0`` names the tie net of the spare's own
+       group. The check accepts own-group ties on a spare that drives a
+       net.
+     - the stage's tests; spare-cell check
+   * - E7
+     - The 5 um edge margin held the group's centre, and one gate stood
+       4.0 um from the east edge.
+     - low
+     - Centres keep 7 um from the core's edges, and the spare-cell check
+       holds every spare to 5 um.
+     - spare-cell check
+   * - E8
+     - RVT spares are 22 to 30% slower at SS than LVT (NAND2x1 21.6 against
+       17.3 ps), while 561 register inputs have under 60 ps of setup slack.
+       LVT would add 1 uW of leakage, 0.08% of idle.
+     - low
+     - The spare gates are LVT. The tie cells stay RVT, so that the tie
+       repair of placement, which works on the LVT tie cell, never takes
+       them.
+     - power-target and SLVT checks; the dry run's timing
+   * - E9
+     - A ``cut`` without a ``join`` left an input floating, and a gate
+       output given an existing driven net made a second driver. The stage
+       accepted both.
+     - low
+     - The stage rejects both with a message.
+     - the stage's tests

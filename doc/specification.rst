@@ -598,3 +598,167 @@ one pass (``test=onepass``)         at most 50% of full load, and not above
 The full-load window runs from the first to the last ``symbols_last`` of
 three back-to-back blocks. The power-ratios and power-target scripts hold
 the final netlist to the table, and ``make signoff`` fails on either.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The block is placed 28 times on the chip, so once its base layers are on
+masks a late functional fix must be made in the metal and via layers alone,
+with cells that are already there. The block therefore carries groups of
+spare gates in its rows, and the flow has a metal-only ECO stage that uses
+them. The RTL and the targets are unchanged by either.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group is a cluster of gates in two or three neighbouring rows with one
+tie-low cell. Every input of every gate in the group is on that tie cell's
+net, and every output is open. The gates are LVT, the flow's main flavour,
+because a late fix often lands on a path with little slack. They take the
+smallest drive that the flow offers to the optimizer (x1, or x2 where the
+kit has no x1), since a fix drives a few loads within about 20 um.
+``BUFx4`` is the exception, for a fix that has to drive a wide net or a
+long wire. The tie cell is RVT, so that the tie repair of placement, which
+works on the LVT tie cell, never takes it for one of its own.
+
+Every group holds the common set of ten functions (inv, buf, nand2, nor2,
+nand3, nor3, ao21, oa21, ao22, xor2). A group is complete while it still
+has a free gate of each. The kit has no multiplexer cell, and a 2:1
+selection is an ``ao22`` with an ``inv`` on the select.
+
+===============  =============================================  ==========
+kind             gates                                          count
+===============  =============================================  ==========
+control          common set, inv, nand2, nor2, aoi21, oai21,    16 + tie
+                 and2
+data             common set, inv, ao22, oa22, xor2, xnor2, maj  16 + tie
+small control    common set                                     10 + tie
+===============  =============================================  ==========
+
+A control group serves decode, status and enable fixes, so it adds NAND
+and NOR gates and the AND-OR-invert forms. A data group serves a bit of an
+arithmetic path, so it adds the exclusive ORs and a majority gate for a
+carry. A grid group is a control group where at least 30% of the registers
+within 18 um belong to the control units named below, and a data group
+otherwise. A fix is written in the common set where it can be, because the
+extras of one kind may be out of reach.
+
+The groups are placed after global placement and before legalization,
+which then moves the logic around them. The flow finds their places by
+query:
+
+#. A grid of 8 x 6 points over the core, 24.3 um apart in x and 21.6 um in
+   y, so that every point of the core lies within 16.3 um of a grid point.
+   A grid point on an SRAM or its halo is dropped.
+#. More groups where the grid leaves rows farther than 18 um from every
+   group, which happens in the channels between the SRAMs. Each is placed
+   where it covers the most of those rows.
+#. Small control groups where the registers of the sequencer, the
+   registers, the stream ports and the slicer are farther than 13 um from
+   a group. Fixes are likeliest there.
+
+Group centres keep 7 um from the core's edges, so that the gates, which
+spread about 2 um around the centre, keep 5 um from the port buffers under
+the pin tracks. No group lies in an SRAM halo, since those have no rows.
+The trial on release 1.2's global placement gave 59 groups (38 on the
+grid, 7 in the channels, 14 small control) with 919 cells in 103.9 um2,
+1.2% of the standard cells and 1.0% of their area.
+
+Spare cells and tie cells are named ``spare_gNN_FUNCTION_K`` and
+``spare_gNN_tie``, on the net ``spare_gNN_tie_lo``. They are fixed in
+place and marked dont-touch, which holds them from sizing, buffering,
+power recovery, hold repair and the flow's ECO stage. They have no clock
+pin, so the tree builder never sees them.
+
+There are no spare flip-flops. The project's clock-tree check counts the
+clock pin of every register as a sink of a tree and fails on one that no
+clock reaches, and the scan check holds every flop to the chain order, so
+a flop with a tied clock and no chain fails both. A fix that needs a new
+register is not a metal-only fix in this block. It can reuse a register
+that the fix itself frees, or it needs new base layers.
+
+The spare-cell check (``scripts/checks/spare_cells.tcl``, part of
+``make signoff``) measures the count (700 to 1,000), the area share (at
+most 1.5% of the standard-cell area), the distance from every standard
+cell to the centroid of its nearest complete group (at most 20 um, and
+15 um for the registers of the control units) and the distance of every
+spare from the core's edges (at least 5 um). It also checks that every
+spare is fixed and dont-touch, that its inputs are on its own tie net, and
+that none is sequential. The distance limits hold a release's unused
+groups. On a database in which an ECO has used spares the distances are
+printed and not judged, and every used spare must drive a net.
+
+Sign-off reads the spares as dead logic. With a group added to release
+1.2's final database, the structure check listed nothing (tied inputs and
+open outputs are not among its findings) and equivalence passed, so
+``signoff/ibdfe.toml`` needs no entry for them. The gated-flop figure is
+unchanged, because no spare is a flop.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+The stage (``flow/eco_metal.tcl``) takes a routed and finished database of
+the block and a change file, and writes the changed database, netlist,
+DEF, SPEF and GDS. A change file has one command a line. Net references
+are resolved on the start database before anything changes, where
+``INSTANCE/PIN`` is the net now on an existing pin, ``net:NAME`` an
+existing net and ``new:NAME`` a net that the change creates.
+
+=============================================  ===============================
+command                                        meaning
+=============================================  ===============================
+``cell NAME FUNCTION PIN=NET ...``             a new gate of a spare function,
+                                               with every pin given
+``cut INSTANCE/PIN``                           the pin leaves its net
+``join INSTANCE/PIN NET``                      the pin joins a net
+=============================================  ===============================
+
+A gate input given as ``tie0`` stays on the tie net of the spare's own
+group, which turns a nor3 into a nor2, for example. The stage rejects a
+cut pin that joins no net, and a gate output given a net that already has
+a driver.
+
+Each new gate is mapped to the nearest free spare of its function, nearest
+to the centroid of the existing pins that it connects to, within a reach
+of 30 um. The stage stops with a plain message when no free spare of the
+function lies within reach, or when the change needs more gates of a
+function than the groups within reach hold. The mapped spare keeps its
+name. Its inputs are cut from the tie net and joined to the change's nets.
+
+Only the nets whose pins changed are routed again: the new nets, the nets
+that lost or gained a pin, and the tie nets of the groups used. OpenROAD's
+detailed router, run on a whole database, also moves the wires of
+neighbouring nets and the clock trunks, and marking wires fixed does not
+stop it. The stage therefore routes in a scratch session read from the
+DEF, in which every other net is made special with its shapes (the
+router's patches included) as special wiring, and splices the new wiring
+of the changed nets into the patched DEF. The database is built from that
+DEF, so cells, their places, the fill and every other wire stay exactly as
+they were.
+
+The flow's own ECO stage (``flow/eco.tcl``), which repairs the routed
+design on extracted parasitics, routes the nets on new or resized cells
+the same way instead of clearing every wire.
+
+Dry run
+~~~~~~~
+
+The stage is tried once on a scratch copy of the candidate's finished
+build with a change typical of a late fix. The changed RTL (a patch to
+the released sources) and the change file are its test input under
+``tests/cases/eco_dry``. The released RTL does not change, and the dry
+run's layout is not released. Sign-off judges the dry run by its own
+configuration (``signoff/ibdfe_eco_dry.toml``, with the same limits), with
+the candidate's final database as the start of its frozen check (base
+layers, placement, pins and outline kept, wires on the metal and via
+layers free to change). It also runs equivalence of the changed netlist
+with a synthesis of the changed RTL, routing, DRC, LVS and timing in both
+modes at every corner. The dry run's RTL patch changes what a read of
+``CONTROL`` returns, which the released testbench checks, so the bench,
+gate simulation and the power workload are not run on it. A real fix
+carries a testbench patch with its RTL patch.
+
+A metal-only fix changes the wires and vias from M2 and V1 upwards, and
+keeps the cells, their places and the fill. The GDS, netlist, SPEF and
+Liberty views are rebuilt, and the LEF and the scan chain order stay as
+they are.
