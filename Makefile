@@ -59,7 +59,7 @@ endef
 $(eval $(call stage,floorplan,$(build_dir)/synth.v $(build_dir)/synchronizers.txt,flow/floorplan.tcl flow/pins.tcl))
 $(eval $(call stage,scan_swap,$(build_dir)/floorplan.odb $(build_dir)/synchronizers.txt,flow/scan_swap.tcl))
 $(eval $(call stage,pdn,$(build_dir)/scan_swap.odb,flow/pdn.tcl))
-$(eval $(call stage,place,$(build_dir)/pdn.odb,flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl))
+$(eval $(call stage,place,$(build_dir)/pdn.odb,flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl))
 
 floorplan: $(build_dir)/pdn.odb
 place: $(build_dir)/place.odb
@@ -192,7 +192,7 @@ views-trial: $(views)
 	  sed -n '/^\(Abstract\|Obstruction\|Slack\|  \|FAIL\|views_trial\|Error\)/p' $$log; \
 	done; \
 	exit $$status
-own_checks := checks-final checks-clock-final checks-floorplan checks-scan-final xprop power-ratios power-target operand-toggles views-trial power-figures path-figures
+own_checks := checks-final checks-clock-final checks-floorplan checks-scan-final checks-spares xprop power-ratios power-target operand-toggles views-trial power-figures path-figures
 
 .PHONY: signoff own-checks $(own_checks)
 signoff: $(build_dir)/6_final.gds $(views)
@@ -206,6 +206,10 @@ own-checks: $(own_checks)
 checks-final: $(final_odb)
 	ODB=$(final_odb) $(openroad) scripts/checks/gated_flops.tcl
 	ODB=$(final_odb) $(openroad) scripts/checks/slvt_share.tcl
+
+# Spare cells: count, area share, distance to a complete group, ties and holds
+checks-spares: $(final_odb)
+	ODB=$(final_odb) $(openroad) scripts/checks/spare_cells.tcl
 
 checks-clock-final: $(final_odb)
 	ODB=$(final_odb) SPEF=$(build_dir)/6_final.spef $(openroad) scripts/checks/clock_tree.tcl

@@ -31,6 +31,10 @@ write_stage stitched
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 
+# Spare cells
+# Fixed on the grid before legalization, which moves the logic around them.
+source [file dirname [info script]]/spares.tcl
+
 # Electrical repair and legalization
 # Port buffers come after stitching, which connects the scan ports.
 buffer_ports

@@ -10,6 +10,7 @@ import zlib
 import numpy
 
 UNITS = [
+    ("spare_", (0, 0, 0)),
     ("u_fft.", (214, 39, 40)),
     ("u_ws.", (255, 127, 14)),
     ("u_weighting.", (44, 160, 44)),
