@@ -254,6 +254,31 @@ loads and its leaf buffers are sized to their load. Leakage is about 0.14 mW
 at TT and 1.2 mW at SS. Sign-off's own figure at TT adds fixed SRAM figures
 and comes to 60.09 mW, which is the power behind the IR drop above.
 
+Without the SRAMs, sign-off's power check gives 18.397 mW and the table
+above 18.839 mW at TT, on the final netlist and SPEF of run signoff-7 (the
+same figures as signoff-6). We repeated both in OpenSTA on that netlist and
+SPEF, changing one input at a time:
+
+============================  ==========  =============  ==========  ===========  =======
+mW at TT, standard cells      sequential  combinational  clock tree  clock gates    total
+============================  ==========  =============  ==========  ===========  =======
+own full-load figure               5.417         10.318       3.089        0.015   18.839
+averaged over the whole run       -0.116         -0.303      -0.042        0.000   -0.460
+sign-off's simulation             -0.001         -0.001       0.000        0.000   -0.002
+sign-off's SRAM views              0.000         +0.021       0.000        0.000   +0.021
+sign-off's figure                  5.301         10.034       3.047        0.015   18.397
+============================  ==========  =============  ==========  ===========  =======
+
+The 0.44 mW is the averaging window. The table averages full load from the
+first to the last ``symbols_last`` (7,441.9 to 27,781.6 ns), while sign-off
+averages the whole ``test=workload`` run from 0 to 27,920.9 ns, with reset,
+configuration and the weight load, and that alone takes 0.460 mW off, spread
+over the groups by their activity. Sign-off's SRAM views treat the clocked
+read arcs as combinational, which changes the slew of the 512 read-data bits
+and adds 0.021 mW in the cells that they drive. The two simulations agree
+within 0.002 mW over the same run, and parasitics, corner and the set of
+cells play no part.
+
 Scan
 ----
 
@@ -343,6 +368,28 @@ out of latch 1  ``scan_lockup_1`` to           4979.6  4886.4  4998.6  4894.1  5
 The paths out of the latches are the ones that cross between the clocks, and
 they keep about half a cycle both ways. The smallest figure is hold into
 ``scan_lockup_1`` at FF, on a path inside the ``apb_clk`` domain.
+
+The power recovery at global routing resized both latches from the
+stitch's ``DLLx1_ASAP7_75t_L`` to ``DLLx1_ASAP7_75t_R`` (they are L in the
+tree stage's database and R from the global-route stage on). We keep the R
+latch. On the final database and SPEF of run signoff-7, with the L master
+put back in a scratch session, the two differ as below (slack in ps).
+
+==============  ============  ============  ============  ============
+path            SS setup      SS hold       FF setup      FF hold
+                R / L         R / L         R / L         R / L
+==============  ============  ============  ============  ============
+into latch 0    4913 / 4913   60.4 / 57.7   4933 / 4933   27.6 / 24.4
+out of latch 0  4526 / 4550   5340 / 5323   4709 / 4717   5195 / 5190
+into latch 1    4904 / 4904   50.3 / 47.6   4934 / 4933   21.4 / 19.4
+out of latch 1  4980 / 5010   4886 / 4858   5011 / 5022   4897 / 4888
+==============  ============  ============  ============  ============
+
+The R latch costs 8 to 30 ps of setup out of the latch, where every path
+keeps more than 4.5 ns of the 10 ns shift period. The only tight checks are
+hold into the latches, and there R gains 2 to 3 ps (21.4 against 19.4 ps at
+FF into ``scan_lockup_1``). The leakage saved is negligible (about 2 nW at
+TT for the pair).
 
 ``SDFHx1`` has only an inverting output, ``QN``, and each flop drives the next
 scan input from it. The latches do not invert, and in signoff-6's order view
@@ -535,6 +582,52 @@ Not checked
   is no model in shift).
 - The resets at the top level, which are timed inside the block only.
 - Antenna figures: the kit's LEFs have none, so the abstract has none.
+
+Metal-only fixes
+----------------
+
+The block carries 59 groups of spare gates in its rows (see the
+specification's section on spare cells), so that a late functional fix
+can be made in the metal and via layers alone once the base layers are on
+masks. A fix is written as a change file of new gates, cuts and joins on
+register pins and named nets, and the ECO stage maps it to spares and
+routes it:
+
+.. code-block:: text
+
+   make eco-metal START=<final database> CHANGE=<change file> ECO_OUT=<folder>
+
+The stage writes the changed database, netlist, DEF, SPEF and GDS into the
+folder, with ``eco_report.txt`` (spares used, their distance to their
+loads, nets rerouted, the layers whose shapes changed, timing at SS and
+FF). The fix is then judged by its own sign-off configuration, with the
+released final database as the start of the frozen check, as
+``signoff/ibdfe_eco_dry.toml`` does for the dry run (``make eco-dry``).
+
+A fix changes the wires and vias of the nets that it touches, from M1 (the
+short pieces by which the router reaches a pin) up to M7, and keeps every
+cell, every place and the fill. The top level gets new copies of the views
+that follow the wiring and the function:
+
+=========================  =============================================
+view                       after a metal-only fix
+=========================  =============================================
+``ibdfe.gds``              rebuilt (the metal and via layers change)
+``ibdfe.v``                rebuilt (spares join the logic)
+``ibdfe_ss.spef``,         rebuilt
+``ibdfe_ff.spef``
+``ibdfe_ss.lib``,          rebuilt, since port timing can move
+``ibdfe_ff.lib``
+``ibdfe_func.sdc``,        unchanged, unless the fix touches a port
+``ibdfe_shift.sdc``        budget
+``ibdfe.lef``              unchanged: outline, pins and straps stay, and
+                           the obstructions already cover M1 to M7
+``ibdfe_chains.txt``,      unchanged: spares are not flops, and no flop
+``ibdfe_scan_chains.txt``  moves
+=========================  =============================================
+
+A fix that needs a new register is not metal-only in this block, since
+there are no spare flip-flops.
 
 Not checked at the top level
 ----------------------------

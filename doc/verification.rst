@@ -621,7 +621,10 @@ Without the SRAMs, sign-off's report comes to 18.397 mW and the table above
 to 18.839 mW at TT, both in run signoff-6. Runs signoff-3 (20.429 and
 20.902 mW) and signoff-4 (20.496 and 20.968 mW) showed 0.47 mW between the
 two, which we traced to the averaging window on signoff-3. The 0.44 mW of
-signoff-6 was not traced again and is taken to have the same cause. The
+signoff-6 was traced once more, by group, on the build of signoff-7 (whose
+figures equal signoff-6's), and has the same cause: the window takes
+0.460 mW off and sign-off's SRAM views add 0.021 mW (integration notes,
+Power). The
 table averages full load from the first to the last ``symbols_last`` (7,441.9
 to 27,781.6 ns, the same in signoff-3 and signoff-6), while sign-off's power
 settings name the test but no window, so sign-off averages the whole
