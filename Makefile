@@ -83,7 +83,7 @@ endef
 
 $(eval $(call stage_threads,groute,$(build_dir)/cts.odb,flow/groute.tcl flow/extract.tcl flow/clock_report.tcl,$(route_threads),Global-route|Repaired))
 $(eval $(call stage_threads,route,$(build_dir)/groute.odb,flow/route.tcl,$(route_threads),Routed))
-$(eval $(call stage_threads,eco,$(build_dir)/route.odb,flow/eco.tcl flow/extract.tcl,$(route_threads),Routed timing|ECO timing))
+$(eval $(call stage_threads,eco,$(build_dir)/route.odb,flow/eco.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_routed.tcl flow/eco_metal.py flow/eco_metal_route.tcl,$(route_threads),Routed timing|ECO timing))
 
 cts: $(build_dir)/cts.odb
 groute: $(build_dir)/groute.odb
@@ -256,3 +256,35 @@ path-figures: $(final_odb)
 .PHONY: power-figures
 power-figures:
 	THREADS=$(THREADS) bash scripts/checks/power_figures.sh $(NETLIST) $(SPEF)
+
+# Metal-only ECO on spare cells
+# START is a finished database, CHANGE a change file (see the specification).
+ECO_OUT ?= build/eco/flow
+
+.PHONY: eco-metal eco-dry
+eco-metal:
+	@test -f "$(START)" -a -f "$(CHANGE)" || { echo "eco-metal: set START=DATABASE and CHANGE=FILE"; exit 1; }
+	START=$(abspath $(START)) CHANGE=$(abspath $(CHANGE)) OUT=$(abspath $(ECO_OUT)) THREADS=$(route_threads) \
+	  openroad -no_init -no_splash -exit flow/eco_metal.tcl
+
+# Dry run of the stage on a scratch copy of the final database
+# The patched RTL is synthesized beside it for the equivalence check. The
+# start is named, not built, so that the dry run never rebuilds the flow.
+dry_dir := build/eco_dry
+dry_case := tests/cases/eco_dry
+DRY_START ?= $(final_odb)
+dry_rtl = $(addprefix $(dry_dir)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+eco-dry:
+	@test -f "$(DRY_START)" || { echo "eco-dry: no finished database at $(DRY_START)"; exit 1; }
+	rm -rf $(dry_dir)
+	mkdir -p $(dry_dir)
+	cp -r rtl $(dry_dir)/rtl
+	patch -s -d $(dry_dir) -p1 < $(dry_case)/rtl.patch
+	$(MAKE) --no-print-directory synth BUILD=$(dry_dir)/synth RTL="$(dry_rtl)"
+	cp $(DRY_START) $(dry_dir)/start.odb
+	$(MAKE) --no-print-directory eco-metal START=$(dry_dir)/start.odb CHANGE=$(dry_case)/change.txt ECO_OUT=$(dry_dir)/flow
+	status=0; \
+	ODB=$(dry_dir)/flow/6_final.odb $(openroad) scripts/checks/spare_cells.tcl || status=1; \
+	signoff run signoff/ibdfe_eco_dry.toml --only frozen,equiv,structure,routing,drc,lvs,timing --out build/signoff-eco-dry || status=1; \
+	exit $$status

@@ -165,10 +165,15 @@ as stated below.
        136,137 patch rectangles of release 1.2's DEF were left out of the
        scratch session, so new wires could short to them unseen.
      - high
-     - Held shapes are taken from the DEF's wiring with its patches, and
-       the router's own check runs on the spliced result before it is
-       written.
-     - sign-off's routing and DRC checks on the dry run
+     - Held shapes are taken from the DEF's wiring with its patches. A
+       trial of the stage then still met two M3 corner-spacing errors
+       (M3.S.6) in sign-off's DRC, because the scratch router checks new
+       wires against special wiring without the corner and end-of-line
+       rules. The router's own check now runs on the spliced result around
+       every changed net, and a marker sends the nets round again with a
+       keepout over it, up to three rounds.
+     - sign-off's routing and DRC checks on the dry run; the stage's
+       trial, whose first round had two markers and the second none
    * - E4
      - The dry run's RTL change (a read of ``CONTROL`` now ends in an
        error) contradicts the released testbench, which reads ``CONTROL``

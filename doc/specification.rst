@@ -732,13 +732,19 @@ neighbouring nets and the clock trunks, and marking wires fixed does not
 stop it. The stage therefore routes in a scratch session read from the
 DEF, in which every other net is made special with its shapes (the
 router's patches included) as special wiring, and splices the new wiring
-of the changed nets into the patched DEF. The database is built from that
-DEF, so cells, their places, the fill and every other wire stay exactly as
-they were.
+of the changed nets into the patched DEF. In that session the router
+checks its new wires against special wiring for shorts and plain spacing
+only, so the spliced result is checked again by the router with every net
+regular, around each changed net. A marker on a changed net sends the
+changed nets round again with a keepout over the marker, up to three
+rounds, after which the stage stops. The database is built from the
+spliced DEF, so cells, their places, the fill and every other wire stay
+exactly as they were, which the stage checks net by net against the start.
 
 The flow's own ECO stage (``flow/eco.tcl``), which repairs the routed
 design on extracted parasitics, routes the nets on new or resized cells
-the same way instead of clearing every wire.
+the same way, instead of clearing every wire and routing the whole design
+again.
 
 Dry run
 ~~~~~~~

@@ -1,6 +1,7 @@
 # Post-route repair on extracted parasitics
 source [file dirname [info script]]/kit.tcl
 source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 load_stage route
 set ::clock_tree_built 1
@@ -111,11 +112,12 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Routing again
-# The detailed router takes every net from its guide again, and kept wires
-# then stand in its way (824,312 markers at 30% of the first pass on a trial
-# with only the touched nets cleared). Every wire is cleared and the updated
-# guides are routed from scratch.
+# Routing again, changed nets only
+# The detailed router, run on the whole database, rips up and reroutes
+# neighbouring wires too, so a repair used to cost a full reroute of about
+# 50 minutes. The nets on new or resized cells are now routed in a scratch
+# session in which every other net is held as special wiring, as in the
+# metal-only stage, and the result is built from the spliced DEF.
 set touched [dict create]
 foreach inst $moved {
   foreach iterm [$inst getITerms] {
@@ -126,12 +128,54 @@ foreach inst $moved {
 puts "ECO: [dict size $touched] nets on new or resized cells"
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
 global_connect
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $build_dir/eco_routing
+set scratch $out_dir/scratch
+file delete -force $out_dir
+file mkdir $scratch
+set stream [open $scratch/changed_nets.txt w]
+foreach name [lsort [dict keys $touched]] { puts $stream $name }
+close $stream
+set stream [open $scratch/boxes.txt w]
+set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+foreach inst $moved {
+  set box [$inst getBBox]
+  puts $stream "[expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]"
+}
+close $stream
+write_db $scratch/repaired.odb
+run_step hold $scratch/hold.log env START=$scratch/repaired.odb ROUTED=$build_dir/route.odb OUT=$out_dir \
+  openroad -python -no_splash -exit $flow_dir/eco_metal.py hold
+set stream [open $scratch/hold.log]
+foreach line [split [read $stream] "\n"] {
+  if {[string match "ECO hold:*" $line]} { puts $line }
+}
+close $stream
+set rounds [route_changed_nets $flow_dir $out_dir $thread_count]
+
+# Routed database, its check against the repaired one, and its timing
+if {$rounds > 0} {
+  puts "Routed the changed nets in $rounds rounds"
+  run_step routed $build_dir/logs/eco_routed.log env BUILD_DIR=$build_dir OUT=$out_dir THREADS=$thread_count \
+    openroad -no_init -no_splash -exit $flow_dir/eco_routed.tcl
+  set stream [open $build_dir/logs/eco_routed.log]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(ECO|Wrote|Routed)} $line]} { puts $line }
+  }
+  close $stream
+  exit
+}
+
+# Whole design routed again
+# Where the held wires leave the changed nets no clean route, every wire is
+# cleared and the updated guides are routed from scratch.
+puts "ECO: routing the whole design again"
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-
 set violations_report $build_dir/eco_drc.rpt
 detailed_route -output_drc $violations_report -verbose 1
 set violation_count 0
