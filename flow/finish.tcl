@@ -15,19 +15,7 @@ foreach vt $vt_tags {
 }
 filler_placement $fillers
 check_placement -verbose
-
-# Supplies
-# global_connect leaves dont-touch cells alone, so the spare cells, which
-# are dont-touch from placement on, are connected with the hold lifted.
-set held_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held_cells $inst
-  }
-}
 global_connect
-foreach inst $held_cells { $inst setDoNotTouch 1 }
 
 # Port names
 # A net that carries an output port's name without being on that port would

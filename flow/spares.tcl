@@ -222,6 +222,10 @@ proc free_place {row x_want width} {
 # Two rows of cells around the centre, fixed and held from every optimizer,
 # every input on the group's own tie-low net and every output open.
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_$tie_vt]
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+dict for {kind net} $supply_nets {
+  if {$net eq "NULL"} { error "spares: no $kind net" }
+}
 set row_height [[lindex [lindex $rows 0] 4] getSite]
 set row_height [$row_height getHeight]
 set spare_count 0
@@ -249,6 +253,8 @@ foreach centre $centres {
   }
 
   # Two rows around the centre, and the next rows out where those are full
+# The supplies are connected here, since global_connect leaves dont-touch
+# cells alone.
   set group_rows {}
   foreach k {0 1 -1 2 -2 3 -3} {
     set row [row_at $cx [expr {$cy + $k * double($row_height) / $dbu}]]
@@ -277,7 +283,12 @@ foreach centre $centres {
     $inst setPlacementStatus FIRM
     dict lappend fixed_spans [lindex $row 1] [list $x [expr {$x + [$master getWidth]}]]
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] || ($function eq "tie" && [$iterm isOutputSignal])} { $iterm connect $tie_net }
+      set kind [$iterm getSigType]
+      if {[dict exists $supply_nets $kind]} {
+        $iterm connect [dict get $supply_nets $kind]
+      } elseif {[$iterm isInputSignal] || ($function eq "tie" && [$iterm isOutputSignal])} {
+        $iterm connect $tie_net
+      }
     }
     $inst setDoNotTouch 1
     incr spare_count

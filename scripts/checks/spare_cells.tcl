@@ -86,6 +86,12 @@ foreach inst [$block getInsts] {
   set edge [expr {min([$box xMin] - [$core xMin], [$core xMax] - [$box xMax],
                       [$box yMin] - [$core yMin], [$core yMax] - [$box yMax]) / double($dbu)}]
   if {$edge < $edge_nearest} { set edge_nearest $edge; set edge_cell $name }
+  foreach iterm [$inst getITerms] {
+    set kind [$iterm getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} { problem "$name/[[$iterm getMTerm] getName] is on no $kind net" }
+  }
   if {[$inst getPlacementStatus] ne "FIRM"} { problem "$name is [$inst getPlacementStatus], not FIRM" }
   if {![$inst isDoNotTouch]} { problem "$name is not dont_touch" }
   if {[regexp $sequential $master_name]} { problem "$name is a sequential cell ($master_name)" }
