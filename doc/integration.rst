@@ -21,7 +21,7 @@ inside the block, and a demapper that captures 50 ps later eats 50 ps of the
 symbol outputs' hold margin.
 
 The arrivals below are the mean arrivals at the block's registers in the
-heads of the Liberty models of run signoff-6 (SS and FF), and of a TT model
+heads of the Liberty models of run signoff-9 (SS and FF), and of a TT model
 written the same way from the same database (``flow/views_liberty.tcl`` with
 ``KIT_CORNERS=tt``, not delivered). They count from the block's clock pin,
 with no driving cell, as the models do.
@@ -29,9 +29,9 @@ with no driving cell, as the models do.
 ======  ============================  ============================
 corner  ``core_clk`` mean arrival     ``apb_clk`` mean arrival
 ======  ============================  ============================
-SS      268.3 ps                      50.4 ps
-TT      211.6 ps                      39.0 ps
-FF      181.0 ps                      32.8 ps
+SS      267.9 ps                      50.6 ps
+TT      211.2 ps                      39.1 ps
+FF      180.6 ps                      32.9 ps
 ======  ============================  ============================
 
 In mode ``shift`` both clocks run at 10 ns and must be pulsed in phase. The
@@ -76,7 +76,7 @@ The budgets are those of mode ``func``, with periods of 941 ps and 10 ns, in
 in the port limits of ``signoff/ibdfe.limits.toml``. For example, at SS the
 sample distributor must get ``samples_data`` from its register to the block's
 pin by 376 ps after ``core_clk`` reaches the block's registers, which in run
-signoff-6 is 268.3 ps after the clock pin on average. ``samples_ready`` leaves
+signoff-9 is 267.9 ps after the clock pin on average. ``samples_ready`` leaves
 the block by 565 ps after that arrival and must reach the distributor's
 register within the remaining 376 ps. The figures hold at SS with the top
 level's own derates.

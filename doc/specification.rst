@@ -665,8 +665,9 @@ grid, 7 in the channels, 14 small control) with 919 cells in 103.9 um2,
 1.2% of the standard cells and 1.0% of their area.
 
 Spare cells and tie cells are named ``spare_gNN_FUNCTION_K`` and
-``spare_gNN_tie``, on the net ``spare_gNN_tie_lo``. They are fixed in
-place and marked dont-touch, which holds them from sizing, buffering,
+``spare_gNN_tie``, on the net ``spare_gNN_tie_lo``. Their supplies are
+connected as they are placed, since ``global_connect`` leaves dont-touch
+cells alone. They are fixed in place and marked dont-touch, which holds them from sizing, buffering,
 power recovery, hold repair and the flow's ECO stage. They have no clock
 pin, so the tree builder never sees them.
 
@@ -683,8 +684,8 @@ most 1.5% of the standard-cell area), the distance from every standard
 cell to the centroid of its nearest complete group (at most 20 um, and
 15 um for the registers of the control units) and the distance of every
 spare from the core's edges (at least 5 um). It also checks that every
-spare is fixed and dont-touch, that its inputs are on its own tie net, and
-that none is sequential. The distance limits hold a release's unused
+spare is fixed and dont-touch, that its inputs are on its own tie net and
+its supply pins on the supplies, and that none is sequential. The distance limits hold a release's unused
 groups. On a database in which an ECO has used spares the distances are
 printed and not judged, and every used spare must drive a net.
 
@@ -742,9 +743,13 @@ spliced DEF, so cells, their places, the fill and every other wire stay
 exactly as they were, which the stage checks net by net against the start.
 
 The flow's own ECO stage (``flow/eco.tcl``), which repairs the routed
-design on extracted parasitics, routes the nets on new or resized cells
-the same way, instead of clearing every wire and routing the whole design
-again.
+design on extracted parasitics, routes the nets on new or resized cells,
+and the nets whose M1 or M2 wires pass over them, the same way, instead of
+clearing every wire and routing the whole design again. If router markers
+remain after three rounds, it clears every wire and routes the whole
+design as before. Cells that the repair moves or resizes leave the router
+less room than fixed spares do, and in the stage's one trial (record
+eco-2) the rounds did not converge and it fell back.
 
 Dry run
 ~~~~~~~

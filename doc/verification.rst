@@ -640,3 +640,48 @@ equals the final SPEF apart from its date line, both read the TT cell views
 and power the same 81,976 cells, and with every pin annotated from the
 simulation the figure is the same with the own clocks or with the port loads
 and drivers alone.
+
+Spare cells and the metal-only ECO stage
+----------------------------------------
+
+The spare cells and the ECO stage are covered by an own check, by runs of
+the stage on bad change files and by one dry run judged by sign-off.
+
+====================================  ==========================================
+check or run                          fails when
+====================================  ==========================================
+``scripts/checks/spare_cells.tcl``     fewer than 700 or more than 1,000 spares,
+(``make signoff``)                    more than 1.5% of the cell area, a cell
+                                      farther than 20 um (a control register
+                                      15 um) from a complete group, a spare
+                                      closer than 5 um to the core's edge, a
+                                      spare not fixed or not dont-touch, an
+                                      input off its own tie net, a supply pin
+                                      on no supply, a sequential spare
+ECO stage, change file errors         a gate with no free spare of its function
+                                      within reach, more gates of a function
+                                      than the groups within reach hold, a cut
+                                      that no join reconnects, a gate output
+                                      onto a driven net
+ECO stage, result                     a router marker on a changed net after
+                                      three rounds, an unchanged net, cell or
+                                      supply that differs from the start
+dry run (``make eco-dry``)            any of frozen, equiv, structure, routing,
+                                      drc, lvs or the timing group
+====================================  ==========================================
+
+The spare-cell check was seen to fail on tightened limits, on a copy with
+one spare input cut from its tie net, on a copy without one group's nand3,
+on a partly used cell and on the placed database of run signoff-8, whose
+spares had no supplies. The change-file errors, the empty change file (every
+net unchanged) and a change using ``tie0`` were run on a development
+database with four spare groups added to release 1.2's final database,
+each with the plain message of the specification. Those change files are
+not committed, since they name that database's spares. The stage's compare
+was seen to fail on a DEF with one coordinate of one net moved by 1 nm.
+
+Not covered: the bench and gate simulation of the dry run's patched RTL,
+which the released testbench contradicts by design (record eco-dry-1), and
+a fix that uses a function only some groups hold far from those groups,
+which the stage refuses with a message rather than builds from other
+functions.

@@ -468,3 +468,47 @@ placement estimate of ``scripts/power/estimate.tcl`` (marked "estimate").
      - 10,654.1 (sign-off)
      - 18.839
      - ``signoff-7.rst``
+   * - spares-1
+     - 04fa382, trials on signoff-7's global placement
+     - spare groups placed by query (no legalization)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - spares 103.9 of it
+     - 
+     - ``spares-1.rst``
+   * - signoff-8
+     - 04fa382 snapshot (trial of release 1.3)
+     - ``make signoff``: GDS, views, sign-off (grid, drop and rebuilt failed), own checks
+     - +20.3 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 10,757.6 (sign-off)
+     - 18.840
+     - ``signoff-8.rst``
+   * - eco-dry-1
+     - 870bdae on signoff-8's final database
+     - metal-only ECO of eight gates: frozen, equivalence, routing, DRC, LVS, timing
+     - +20.3 (sign-off)
+     - 0
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - unchanged
+     - not run
+     - ``eco-dry-1.rst``
+   * - eco-2
+     - 870bdae on the routed database of rebuild-1
+     - flow ECO stage, changed nets routed alone: three rounds, 10 markers left, fell back (stopped there)
+     - 
+     - 
+     - 
+     - 
+     - 10 markers
+     - 
+     - 
+     - ``eco-2.rst``

@@ -16,6 +16,7 @@ import klayout.lay as lay
 SRAMS = ("fakeram7_128x64", "fakeram_256x64", "fakeram_256x128", "fakeregfile_128x64")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE_GROUP = re.compile(r"^(spare_g\d+)_")
 SITE = 0.054
 ROW = 0.27
 TILE_SITES = 20
@@ -33,6 +34,7 @@ SRAM_FILL = 0xD9D9D9
 OUTLINE = 0x303030
 GATE = 0xD62728
 TEXT = 0x202020
+SPARE = 0xFF9F1C
 
 
 def lef_sizes(paths):
@@ -135,6 +137,12 @@ def main():
              if CLOCK_GATE.match(master)]
     cells = [footprint(sizes, master, x, y, orient) for name, master, x, y, orient in parts
              if master not in SRAMS and not PHYSICAL.match(master)]
+    groups = {}
+    for name, master, x, y, orient in parts:
+        found = SPARE_GROUP.match(name)
+        if found:
+            left, bottom, right, top_edge = footprint(sizes, master, x, y, orient)
+            groups.setdefault(found.group(1), []).append(((left + right) / 2, (bottom + top_edge) / 2))
     if len(srams) != 7:
         sys.exit("layout_png: %d SRAMs in %s, 7 expected" % (len(srams), args.def_file))
     shares = density(die, cells)
@@ -146,7 +154,7 @@ def main():
     layers = {}
     for index in range(len(SHADES)):
         layers["shade%d" % index] = layout.layer(1, index)
-    for name, number in (("sram", 2), ("gate", 3), ("die", 4), ("text", 5)):
+    for name, number in (("sram", 2), ("gate", 3), ("die", 4), ("text", 5), ("spare", 6)):
         layers[name] = layout.layer(number, 0)
 
     def box_of(left, bottom, right, top_edge):
@@ -190,6 +198,14 @@ def main():
         else:
             add_label(top, layers["text"], label, x, y - mark - size, size, dbu)
 
+    # Spare groups, a ring at each group's centroid
+    ring = 1.4
+    for points in groups.values():
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        outer = db.Region(box_of(x - ring, y - ring, x + ring, y + ring))
+        top.shapes(layers["spare"]).insert(outer - db.Region(box_of(x - ring + 0.5, y - ring + 0.5, x + ring - 0.5, y + ring - 0.5)))
+
     # Legend below the die
     step = 30.0
     y = die[1] - 6.0
@@ -202,6 +218,14 @@ def main():
     x = die[0] + 2.0 + len(SHADES) * step
     top.shapes(layers["gate"]).insert(box_of(x + 2.0, y - mark, x + 2.0 + 2 * mark, y + mark))
     add_label(top, layers["text"], "clock gate u_cg_*", x + 5.0, y, 3.0, dbu, align=db.Text.HAlignLeft)
+    legend_bottom = die[1] - 10.0
+    if groups:
+        x = die[0] + 2.0
+        y -= 6.0
+        outer = db.Region(box_of(x + 2.0 - ring, y - ring, x + 2.0 + ring, y + ring))
+        top.shapes(layers["spare"]).insert(outer - db.Region(box_of(x + 2.5 - ring, y - ring + 0.5, x + 1.5 + ring, y + ring - 0.5)))
+        add_label(top, layers["text"], "spare-cell group", x + 5.0, y, 3.0, dbu, align=db.Text.HAlignLeft)
+        legend_bottom -= 6.0
 
     die_box = box_of(*die)
     inside = die_box.enlarged(-int(0.5 / dbu), -int(0.5 / dbu))
@@ -218,7 +242,7 @@ def main():
     index = view.show_layout(layout, False)
     styles = [("shade%d" % number, colour, colour, 0) for number, (_, colour) in enumerate(SHADES)]
     styles += [("sram", SRAM_FILL, OUTLINE, 2), ("gate", GATE, GATE, 1), ("die", OUTLINE, OUTLINE, 0),
-               ("text", TEXT, TEXT, 1)]
+               ("text", TEXT, TEXT, 1), ("spare", SPARE, SPARE, 1)]
     for name, fill, frame, width in styles:
         info = layout.get_info(layers[name])
         node = lay.LayerProperties()
@@ -230,12 +254,12 @@ def main():
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 
-    area = db.DBox(die[0] - 1.0, die[1] - 10.0, die[2] + 1.0, die[3] + 1.0)
+    area = db.DBox(die[0] - 1.0, legend_bottom, die[2] + 1.0, die[3] + 1.0)
     view.zoom_box(area)
     height = max(1, int(args.width * area.height() / area.width()))
     view.save_image_with_options(args.png, args.width, height, 0, 2, 0, db.DBox(), False)
-    print("layout_png: %d cells in %d x %d tiles, 7 SRAMs, %d clock gates, wrote %s (%d x %d)"
-          % (len(cells), shares.shape[1], shares.shape[0], len(gates), args.png, args.width, height))
+    print("layout_png: %d cells in %d x %d tiles, 7 SRAMs, %d clock gates, %d spare groups, wrote %s (%d x %d)"
+          % (len(cells), shares.shape[1], shares.shape[0], len(gates), len(groups), args.png, args.width, height))
 
 
 if __name__ == "__main__":
