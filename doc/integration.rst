@@ -188,15 +188,15 @@ abstract leaves V7 and M8 free over the whole block.
 IR drop
 ~~~~~~~
 
-In run signoff-6, sign-off measured a static drop of 1.00% (6.98 mV), the
-worse of ``VDD`` and ``VSS`` (``VSS`` read 0.91%), at the 60.09 mW of
-``test=workload`` at TT and 0.7 V. The figure is an estimate, because the
-SRAMs' power is that of their typical-only views plus the fixed figures of the
-sign-off limits (2.5 to 6.0 mW a macro). Against the limit of 2% (14 mV) the
-block uses 1.00%, or 50% of the budget, which leaves 1.00% (7.0 mV) for the
-top level's grid down to the straps. (Runs signoff-2, signoff-3 and
-signoff-4, of earlier builds with the same grid, read 0.91%, 1.33% and
-1.12%.)
+In run signoff-9, sign-off measured a static drop of 0.94% (6.58 mV), the
+worse of ``VDD`` and ``VSS`` (``VSS`` read 6.37 mV, 0.91%), at the
+60.09 mW of ``test=workload`` at TT and 0.7 V. The figure is an estimate,
+because the SRAMs' power is that of their typical-only views plus the fixed
+figures of the sign-off limits (2.5 to 6.0 mW a macro). Against the limit
+of 2% (14 mV) the block uses 0.94%, or 47% of the budget, which leaves
+1.06% (7.4 mV) for the top level's grid down to the straps. (Runs
+signoff-2, signoff-3, signoff-4 and signoff-6, of earlier builds with the
+same grid, read 0.91%, 1.33%, 1.12% and 1.00%.)
 
 Sign-off took both nets as ideal supplies over their 18 M7 pin shapes, that
 is along the whole length of every strap. The drop along a strap between two
@@ -627,7 +627,12 @@ view                       after a metal-only fix
 =========================  =============================================
 
 A fix that needs a new register is not metal-only in this block, since
-there are no spare flip-flops.
+there are no spare flip-flops. On release 1.3's own database the stage
+stops at its comparison with the start on the two supply nets, whose
+spare pins the start's DEF lists as ordinary pins as well (record
+eco-dry-2). Its outputs are written before that comparison and passed
+sign-off there, but until the spares' supply pins are marked special a
+fix on that database needs the comparison read by hand.
 
 Not checked at the top level
 ----------------------------

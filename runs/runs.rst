@@ -512,3 +512,25 @@ placement estimate of ``scripts/power/estimate.tcl`` (marked "estimate").
      - 
      - 
      - ``eco-2.rst``
+   * - signoff-9
+     - fafb736, fresh clone (release 1.3)
+     - ``make signoff``: GDS, views, sign-off, own checks
+     - +20.4 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - 10,757.6 (sign-off)
+     - 18.840
+     - ``signoff-9.rst``
+   * - eco-dry-2
+     - fafb736 on signoff-9's final database
+     - metal-only ECO of eight gates: the stage's own comparison failed on the supply nets; frozen, equivalence, routing, DRC, LVS, timing pass
+     - +20.4 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - unchanged
+     - not run
+     - ``eco-dry-2.rst``

@@ -50,3 +50,25 @@ thinnest hold of the three releases (release 1.2: +5.8 ps on
 ``scan_in[14]``). The drop is 0.94% (6.58 mV), and sign-off's power 60.09 mW
 at TT with the SRAMs. ``lock`` had nothing to compare in the clone, and
 ``record`` is a release check.
+
+Own checks
+----------
+
+Every own check passed, and ``make signoff`` ended at 22:28 with exit
+status 0, 2 h 18 min after it started:
+
+.. code-block:: text
+
+   PASS spare_cells
+   spare_cells: distance to a complete group 17.5 um worst at clkbuf_sram_u_ws2.u_ram_clk (limit 20 um), 7.8 um mean over 81404 cells
+   workload  standard cells  18.840 mW, target 19.290 mW   PASS
+   idle      standard cells   1.342 mW, target  1.663 mW   PASS
+   onepass   standard cells   6.006 mW, target  6.822 mW   PASS
+   clock_tree ss func: core_clk insertion max 316.2 mean 294.8 ps, skew 55.5 ps over 7511 sinks (limits 350, 80): ok
+   clock_tree ff func: core_clk insertion max 212.1 mean 196.9 ps, skew 35.0 ps over 7511 sinks (limits 350, 80): ok
+   clock_tree tt func: clock slew worst 38.2 ps at clkbuf_3_0_0_clk_sout/A over 9561 tree pins, 0 over 60 ps: ok
+   PASS scan_order: 7573 flops and latches held their bits in file order, 2286262 checks
+
+The own figures equal signoff-8's. ``signoff run --release`` on the release
+commit 756fc59 with this build gave ``SIGNOFF PASS ibdfe: 30 passed`` with
+the lock and the record compared.

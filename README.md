@@ -10,76 +10,125 @@ received spectrum, the weights and the previous pass's errors.
 
 ![layout](runs/layout.png)
 
-The picture is the final DEF of run signoff-7 (commit c63aaf1), which is
-byte-identical to that of run signoff-6, drawn by
-`scripts/picture/layout_png.py`: the seven SRAMs outlined in grey with their
-instance names, the standard-cell area shaded by the share of each 1.08 um
-tile that cells fill, and the clock gates in red. Fill, tap cells and the
-supply grid are left out.
+The picture is the final DEF of run signoff-9 (commit fafb736), drawn by
+`scripts/picture/layout_png.py`: the seven SRAMs outlined in grey with
+their instance names, the standard-cell area shaded by the share of each
+1.08 um tile that cells fill, the clock gates in red and the 59 spare-cell
+groups as orange rings. Fill, tap cells and the supply grid are left out.
 
 ## Status
 
-The design is **signed off** at release 1.2, the block's first power
-recovery, with the RTL and outline of release 1.1. One `make signoff` in a
-fresh clone of commit c63aaf1 (run signoff-7), left as it was until the run
-ended, built the design from the RTL to the GDS with no router marker,
-wrote the views, ran the whole `signoff` command and every own check, and
-gave
+The design is **signed off** at release 1.3, which adds spare cells and a
+metal-only ECO stage to release 1.2 with the RTL, outline and targets
+unchanged. One `make signoff` in a fresh clone of commit fafb736 (run
+signoff-9), left as it was until the run ended, built the design from the
+RTL to the GDS with no router marker, wrote the views, ran the whole
+`signoff` command and every own check, and gave
 
 ```
 SIGNOFF PASS ibdfe: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 ```
 
 with every own check passing and `signoff/pending` empty. Its views equal
-those committed from run signoff-6, and the two builds' routed databases
-and final DEF are byte-identical.
+those committed from the trial build of run signoff-8 (LEF and chain order
+exactly, Liberty within 0.16%).
 
-Release 1.2 takes the tree builder's 700 dummy loads out of the clock tree
-and sizes each leaf buffer to its load (record cts-9), levers chosen from
-the power breakdown of release 1.1 (record power-1). Standard-cell power at
-full load fell from 20.968 to 18.839 mW at TT, 10.2%, against the target of
-19.29 mW, and idle and one-pass power fell with it. The global-route stage
-also runs a power recovery on the data path, which gave little. The flow
-now reads its constraints after the parasitics, so its routed slack equals
-sign-off's (record hold-1).
+Release 1.3 places 59 groups of spare gates (919 cells with their tie
+cells, 1.1% of the cells and 1.0% of their area) by query over the
+standard-cell area, tied low, fixed and held from every optimizer, so that
+a late fix can be made in the metal and via layers alone (records
+spares-1 and signoff-8). A scripted stage, `make eco-metal`, maps a change
+file of new gates, cuts and joins to the nearest free spares, routes only
+the nets that changed and keeps every other wire (specification, Spare
+cells and metal-only fixes). Its dry run made a late fix of eight gates in
+the register block and the sequencer on a copy of the final database of
+signoff-8, and passed sign-off's frozen check (base layers, placement,
+pins and outline kept), equivalence with the resynthesized RTL, routing,
+DRC, LVS and timing (record eco-dry-1). Repeated on the release build
+(record eco-dry-2), the same fix passed the same sign-off checks, but the
+stage stopped at its own comparison with the start, since the spares'
+supply pins are written in the start's DEF as ordinary pins as well. The
+flow's own ECO stage routes its changed nets the same way, but in its one
+trial the rounds did not converge and it fell back to routing the whole
+design (record eco-2). Both items are open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block period, three passes, back to back | 7,300 cycles | 7,205 | R7 |
-| latency, last sample to last symbol | 7,800 cycles | 7,208 | R7 |
-| routed setup WNS, sign-off, every mode and corner | 0 | +18.9 ps (func, SS, read capture into the butterfly) | R7 |
-| routed hold WNS, sign-off, every mode and corner | 0 | +5.8 ps (FF, `scan_in[14]` into a scan input of `u_weighting`) | R7 |
-| clock slew at TT, register and SRAM clock pins (sign-off) | 60 ps | 30.6 ps over 7,583 pins | R7 |
-| clock slew at TT, every pin of the tree (own check; SS and FF reported) | 60 ps | 36.5 ps over 9,555 pins (41.7 at SS, 36.4 at FF) | R7, own check |
-| `core_clk` insertion delay at SS, all 7,511 sinks with the SRAM clock pins | 350 ps | 319.2 ps | R7, own check |
-| `core_clk` skew over the same sinks, SS and FF, both modes | 80 ps | 58.0 ps (SS), 36.3 ps (FF) | R7, own check |
-| lockup-latch crossings of chain 0 in `shift`, setup and hold at SS and FF | 0 | setup over 4.5 ns, hold over 4.8 ns (the paths into the latches, within one clock: +21.4 ps at FF) | R7, own figures |
-| data slew, capacitance, fanout | Liberty, SDC | pass | R7 |
-| router markers, DRC, LVS | 0, pass, pass | 0 (router and sign-off's checker), pass (59 of 294 windows), pass (metal traced to the cells' pins; no device extraction on this kit) | R7 |
-| gate-level simulation, equivalence (netlist and RTL), crossings, structure | pass | pass (24 runs; both equivalence checks; five crossing items) | R7 |
-| static IR drop | 2% | 1.00% (6.98 mV, estimate) | R7 |
-| power of `test=workload` at TT (sign-off, SRAMs included) | | 60.09 mW (estimate: typical-only SRAM model) | R7 |
-| standard-cell power at full load, TT (release 1.2) | 19.29 mW | 18.839 mW (release 1.1: 20.968 mW) | R7, own check |
-| standard-cell power, idle and one pass, against release 1.1 | 1.663 mW, 6.822 mW | 1.336 mW, 6.001 mW | R7, own check |
-| standard-cell power, idle and one-pass against full load | 15%, 50% | 7.1%, 31.9% | R7, own check |
-| multiplier operand toggles while the unit is idle | 0 | 0 on 821 operand bits (`test=idle`, `test=onepass`) | R7, own check |
-| hand-off views read into a test top (abstract against the DEF, port slack against the budgets at SS and FF) | pass | pass at SS and FF (351 pins, 0 differences) | R7, own check |
-| hand-off views equal to those of an earlier build (`[[rebuilt]]`: LEF, Liberty at SS and FF, chain order) | equal | equal (4 of 4) | R7 against signoff-6 |
-| flops behind clock gates | 90% | 98.5% (7,465 of 7,581) | R7, own check |
-| SLVT share of cells | 25% | 5.4% (4,395 of 81,402) | R7, own check |
-| outline 3:2 at 54% utilization | 3:2, 54% | die 200.88 x 133.92 um (26,901.8 um2, 1.500), core 194.4 x 129.6 um (1.500), 54.09% at the floorplan | R7, own check |
-| pins, macros, chains against the floorplan | pass | pass (349 pins, 7 SRAMs, 16 chains) | R7, own check |
-| scan chains | 16 | 16 of 473 or 474 flops; shift simulation passes, every flop and latch in the order of the chain order view | R7, own check |
-| four-state reset simulation | no unknown control output | pass | R7, own check |
-| RTL coverage, lines and branches | 90%, 90% | 99.6%, 99.0% | R7, also in CI |
-| mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (the survivors are discussed in the verification plan) | R7, also in CI |
+| block period, three passes, back to back | 7,300 cycles | 7,205 | R9 |
+| latency, last sample to last symbol | 7,800 cycles | 7,208 | R9 |
+| routed setup WNS, sign-off, every mode and corner | 0 | +20.4 ps (func, SS, `weights_valid` into `u_stream_in`) | R9 |
+| routed hold WNS, sign-off, every mode and corner | 0 | +3.8 ps (FF, `scan_in[8]` into a scan input of the butterfly) | R9 |
+| clock slew at TT, register and SRAM clock pins (sign-off) | 60 ps | 30.5 ps over 7,583 pins | R9 |
+| clock slew at TT, every pin of the tree (own check; SS and FF reported) | 60 ps | 38.2 ps over 9,561 pins (41.9 at SS, 38.1 at FF) | R9, own check |
+| `core_clk` insertion delay at SS, all 7,511 sinks with the SRAM clock pins | 350 ps | 316.2 ps | R9, own check |
+| `core_clk` skew over the same sinks, SS and FF, both modes | 80 ps | 55.5 ps (SS), 35.0 ps (FF) | R9, own check |
+| lockup-latch crossings of chain 0 in `shift`, setup and hold at SS and FF | 0 | setup over 4.5 ns, hold over 4.8 ns (the paths into the latches, within one clock: +21.4 ps at FF) | R9, own figures |
+| data slew, capacitance, fanout | Liberty, SDC | pass | R9 |
+| router markers, DRC, LVS | 0, pass, pass | 0 (router and sign-off's checker), pass (59 of 294 windows), pass (metal traced to the cells' pins; no device extraction on this kit) | R9 |
+| gate-level simulation, equivalence (netlist and RTL), crossings, structure | pass | pass (24 runs; both equivalence checks; five crossing items) | R9 |
+| static IR drop | 2% | 0.94% (6.58 mV, estimate) | R9 |
+| power of `test=workload` at TT (sign-off, SRAMs included) | | 60.09 mW (estimate: typical-only SRAM model) | R9 |
+| standard-cell power at full load, TT (release 1.2) | 19.29 mW | 18.840 mW (release 1.1: 20.968 mW) | R9, own check |
+| standard-cell power, idle and one pass, against release 1.1 | 1.663 mW, 6.822 mW | 1.342 mW, 6.006 mW | R9, own check |
+| standard-cell power, idle and one-pass against full load | 15%, 50% | 7.1%, 31.9% | R9, own check |
+| multiplier operand toggles while the unit is idle | 0 | 0 on 821 operand bits (`test=idle`, `test=onepass`) | R9, own check |
+| hand-off views read into a test top (abstract against the DEF, port slack against the budgets at SS and FF) | pass | pass at SS and FF | R9, own check |
+| hand-off views equal to those of an earlier build (`[[rebuilt]]`: LEF, Liberty at SS and FF, chain order) | equal, Liberty within 1% | equal (4 of 4; Liberty within 0.16%) | R9 against signoff-8 |
+| flops behind clock gates | 90% | 98.5% (7,465 of 7,581) | R9, own check |
+| SLVT share of cells | 25% | 5.4% (4,464 of 82,323) | R9, own check |
+| spare cells: count and share of the cell area | 700 to 1,000, 1.5% | 919 in 59 groups (1.12% of 82,323 cells), 103.9 um2 (0.97%) | R9, own check |
+| spare cells: distance from any cell (a control register) to a complete group | 20 um (15 um) | 17.5 um (12.5 um) | R9, own check |
+| metal-only ECO dry run: frozen (base layers, placement, pins, outline), equivalence with the resynthesized RTL, routing, DRC, LVS, timing | pass | pass (8 gates on spares, 23 nets rerouted, 0 cells moved) | eco-dry-1, eco-dry-2 on the release build: sign-off passes, the stage's own DEF comparison stops on the supply nets (open) |
+| flow ECO stage routing its changed nets alone, judged on run time and unchanged wires | faster than a whole route | open: did not converge in its one trial and fell back to the whole route | eco-2 |
+| outline 3:2 at 54% utilization | 3:2, 54% | die 200.88 x 133.92 um (26,901.8 um2, 1.500), core 194.4 x 129.6 um (1.500), 54.09% at the floorplan | R9, own check |
+| pins, macros, chains against the floorplan | pass | pass (349 pins, 7 SRAMs, 16 chains) | R9, own check |
+| scan chains | 16 | 16 of 473 or 474 flops; shift simulation passes, every flop and latch in the order of the chain order view | R9, own check |
+| four-state reset simulation | no unknown control output | pass | R9, own check |
+| RTL coverage, lines and branches | 90%, 90% | 99.6%, 99.0% | R9, also in CI |
+| mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (the survivors are discussed in the verification plan) | R9, also in CI |
 
-R7 is run signoff-7, the `make signoff` of release 1.2 (below), whose
-flow and sign-off inputs are those of commit c63aaf1. Its figures equal
-those of run signoff-6, the build that gave the committed views. SRAM
-timing and power rest on the kit's typical-only SRAM views (timing derated
-by 10%), so every figure that includes an SRAM is an estimate. Run names
-refer to the records in `runs/`.
+R9 is run signoff-9, the `make signoff` of release 1.3 (below), whose flow
+and sign-off inputs are those of commit fafb736. SRAM timing and power
+rest on the kit's typical-only SRAM views (timing derated by 10%), so
+every figure that includes an SRAM is an estimate. Run names refer to the
+records in `runs/`.
+
+## Release 1.3
+
+Release 1.3 takes its flow and sign-off inputs from commit fafb736 (run
+signoff-9), with that run's `runs/signoff.csv` and record added on top. It
+adds the spare cells (`flow/spares.tcl`, checked by
+`scripts/checks/spare_cells.tcl` in `make signoff`), the metal-only ECO
+stage (`make eco-metal`, with its dry run `make eco-dry` and the
+configuration `signoff/ibdfe_eco_dry.toml`) and the flow ECO stage's
+routing of changed nets. Every target of release 1.2 is held, and the
+spares add only their leakage (0.001 mW at full load).
+
+Release 1.3 is commit 756fc59. On its checkout, with the build of
+signoff-9,
+
+```
+signoff run signoff/ibdfe.toml --release -D flow=<the build of signoff-9>
+```
+
+gave
+
+```
+SIGNOFF PASS ibdfe: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+
+with the lock compared, the views equal to the committed ones (`rebuilt`)
+and the figures equal to `runs/signoff.csv` (`record`). Every own check of
+signoff-9 passed, so release 1.3 is signed off.
+
+Open in release 1.3: the flow ECO stage's routing of changed nets did not
+converge in its one trial (record eco-2) and falls back to the whole
+route; on the release build the metal-only stage stops at its own DEF
+comparison on the two supply nets (record eco-dry-2), which marking the
+spares' supply pins special would cure; the dry run's bench was not run,
+since its patched RTL changes a read that the released testbench checks;
+and sign-off's DRC samples 59 of 294 windows, which were not shown to hold
+the dry run's changed wires.
 
 ## Release 1.2
 
@@ -185,6 +234,9 @@ its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), `signoff run
 --early` on the placed database and the own checks of the placed design.
 `.ci/run` calls it with an empty HOME. It passed on a clean checkout of
+commit fafb736 (the flow of release 1.3) in 18 min 56 s beside the release
+run of release 1.3, after failing on 0d2a6d1, whose spares had no supplies
+at placement (record signoff-8), on one of
 commit aad86c3 (the flow and views of release 1.2) in 18 min 30 s beside
 the release run of release 1.2, on one of release 1.1 (commit e9a6263) in
 21 min 57 s beside the `--release` sign-off
@@ -207,7 +259,7 @@ whole `signoff` command with `--record`, and then the own checks: gated
 flops and SLVT share, clock insertion, skew and slew over every clock pin at
 SS, TT and FF in both modes, floorplan, pins and chains, the scan shift
 simulation, the four-state reset simulation, the standard-cell power ratios,
-the power targets of release 1.2, the idle operand check, the trial of the
+the power targets of release 1.2, the spare cells, the idle operand check, the trial of the
 views, the power figures and the slack of the lockup-latch and read-capture
 paths, three own checks at a time. It fails if any of them fails. Only SIGNOFF PASS from the command,
 with every own check passing, signs the design off. Detailed routing takes
