@@ -66,10 +66,14 @@ module stream_in (
   wire weight_take = weights_valid & weights_ready;
   wire last_beat_take = sample_take & (beat_count == 7'd127);
   wire last_beat_write = load_valid & (load_beat == 7'd127);
-  wire last_bin_write = weight_write & (weight_word == 8'd255);
+  wire last_bin_take = weight_take & (bin_count == 9'd511);
 
+  // A load is under way from its first bin to its 512th, and complete from
+  // the cycle after. Its last pair of bins is written to u_wt in that cycle,
+  // which the memory clock still covers, and a block granted then reads the
+  // weights only after its received FFT.
   assign block_loading = (beat_count != 7'd0) | load_valid;
-  assign weights_loading = (bin_count != 9'd0) | weight_write;
+  assign weights_loading = bin_count != 9'd0;
 
   // Grant and readies
   wire grant_to_samples = samples_valid & ~weights_valid & weights_loaded & ~weights_loading
@@ -103,7 +107,7 @@ module stream_in (
       samples_ready_q <= samples_ready_next;
       weights_ready_q <= weights_ready_next;
       block_loaded <= loaded_next;
-      if (last_bin_write) begin
+      if (last_bin_take) begin
         weights_loaded <= 1'b1;
       end else if (weight_take & (bin_count == 9'd0)) begin
         weights_loaded <= 1'b0;

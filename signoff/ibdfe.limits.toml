@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 placed cells planned, held to twice that
-cells = 100000
+# about 50,000 placed cells, as planned
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.0

@@ -1017,6 +1017,20 @@ module ibdfe_tb;
     core_reset_release(core_reset_cycles);
     check_after_core_reset(config_value(0, 4, 0));
     samples_before_weights(0);
+
+    // Samples waiting through a weight load, and the next load offered one
+    // cycle after its 512th bin: the samples had the port alone for that
+    // cycle, so the block goes first, with the set just loaded
+    write_config(1, 0, 0);
+    push_weights(block_set(1), 0);
+    while (!(weight_busy && weight_bin != 0))
+      @(negedge core_clk);
+    push_block(1, EXPECT_NORMAL, 0);
+    while (loaded_set != block_set(1))
+      @(negedge core_clk);
+    push_weights(block_set(3), 0);
+    wait_all_done();
+    wait_weights_loaded(block_set(3));
   endtask
 
   // Configuration timing: writes in every phase of a block, at the next
