@@ -126,8 +126,11 @@ Runs
    * - ``test=admission``
      - Samples 300 cycles ahead of the first weights, samples and weights in
        the same idle cycle, samples alone for exactly one cycle before
-       weights, weights offered in the last pass of a back-to-back pair, and
-       samples ahead of weights again after a core reset.
+       weights, weights offered in the last pass of a back-to-back pair,
+       samples ahead of weights again after a core reset, and last a block
+       that waits through a reload of set 0 while the next set is offered
+       one cycle after the reload's 512th bin. That block must be taken
+       first and use set 0.
      - R2
      - Admission
    * - ``test=config``
