@@ -72,36 +72,42 @@ Admission
 The engine holds one block in flight and takes the next block's samples
 during the in-flight block's last slice.
 
-==========================================  =================================
-condition                                   outcome
-==========================================  =================================
-after ``core_rst_n``, no complete weight    ``samples_ready`` stays low
-load yet
-idle engine, weights loaded, both valid     the weights go first; no sample
-rise in the same cycle                      is taken until the 512th bin
-idle engine, samples offered alone for at   the grant passes to the samples
-least one cycle, then ``weights_valid``     and the block is taken first; the
-rises                                       weights wait until it has left
-a weight load has begun and                 ``samples_ready`` stays low until
-``weights_valid`` drops for some cycles     the 512th bin, so no block uses a
-                                            partial weight set
-weights offered while a block is in         ``weights_ready`` stays low until
-flight, loaded or partly loaded             the block's last symbol beat has
-                                            been taken and no block is loaded
-``weights_valid`` high during a last        no new block is started; the
-slice                                       weights are taken once the block
-                                            has left
-samples offered while set A is busy         ``samples_ready`` stays low until
-                                            the last slice begins
-``symbols_ready`` low                       the slicer stalls; nothing is lost
-==========================================  =================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - condition
+     - outcome
+   * - after ``core_rst_n``, no complete weight load yet
+     - ``samples_ready`` stays low
+   * - idle engine, weights loaded, both valid rise in the same cycle
+     - the weights go first; no sample is taken until the 512th bin
+   * - idle engine, samples offered alone for at least one cycle, then
+       ``weights_valid`` rises
+     - the grant passes to the samples and the block is taken first; the
+       weights wait until it has left
+   * - a weight load has begun and ``weights_valid`` drops for some cycles
+     - ``samples_ready`` stays low until the 512th bin, so no block uses a
+       partial weight set
+   * - weights offered while a block is in flight, loaded or partly loaded
+     - ``weights_ready`` stays low until the block's last symbol beat has
+       been taken and no block is loaded, and is high from the second cycle
+       after that transfer
+   * - ``weights_valid`` high during a last slice
+     - no new block is started; the weights are taken once the block has
+       left
+   * - samples offered while set A is busy
+     - ``samples_ready`` stays low until the last slice begins
+   * - ``symbols_ready`` low
+     - the slicer stalls; nothing is lost
 
 The grant in detail: in an idle engine the grant is with the weights port,
 and ``weights_ready`` is high. The grant passes to the sample port after a
 cycle in which ``samples_valid`` is high, ``weights_valid`` is low, a
 complete weight set is loaded, no weight load is under way and set A is free.
-It stays with the sample port until the block's 128th beat. ``samples_ready``
-and ``weights_ready`` are never high in the same cycle.
+It stays with the sample port until the block's 128th beat, and
+``samples_ready`` is high while the grant is with the sample port.
+``samples_ready`` and ``weights_ready`` are never high in the same cycle.
 
 Registers
 ---------
@@ -113,19 +119,46 @@ read as zero.
 offset   name              access  reset     fields
 =======  ================  ======  ========  ====================================
 0x000    ``PASSES``        RW      3         1:0 pass count, 1 to 3
-0x004    ``MODULATION``    RW      1         1:0 data modulation: 0 pi/2-BPSK,
-                                             1 QPSK, 2 16-QAM
+0x004    ``MODULATION``    RW      1         1:0 data modulation, 0 to 2
+                                             (0 pi/2-BPSK, 1 QPSK, 2 16-QAM)
 0x008    ``FB_SCALE2``     RW      16384     15:0 feedback scale of pass 2,
                                              unsigned Q2.14, 0 to 16384
 0x00C    ``FB_SCALE3``     RW      16384     15:0 feedback scale of pass 3
 0x010    ``TAPS``          RW      0         15:0 tap c1, 31:16 tap c2, signed
                                              Q2.14
-0x014    ``CONTROL``       W       --        0: write 1 to clear ``BLOCK_COUNT``;
-                                             reads as 0
-0x018    ``STATUS``        R       0         0 block in flight, 1 weights
-                                             loaded, 2 weight load under way,
+0x014    ``CONTROL``       W       none      0: write 1 to clear ``BLOCK_COUNT``.
+                                             The register takes only 0 and 1
+                                             and reads as 0.
+0x018    ``STATUS``        R       0         0 block in flight, from the start
+                                             of a block's received FFT until
+                                             its last symbol beat has been
+                                             taken. A block loading into an
+                                             idle engine shows only in bit 3.
+
+                                             1 weights loaded, 0 from the
+                                             cycle after a load's first bin is
+                                             taken and 1 from the cycle after
+                                             its 512th.
+
+                                             2 weight load under way, from
+                                             the cycle after a load's first
+                                             bin is taken until its 512th is
+                                             taken.
+
                                              3 next block loading or loaded,
-                                             5:4 current pass (0 when idle)
+                                             from the cycle after a block's
+                                             first sample beat is taken
+                                             through the first cycle of its
+                                             received FFT.
+
+                                             5:4 current pass, 1 from the
+                                             start of the received FFT. In a
+                                             decision FFT it is the pass just
+                                             sliced, and it steps as the next
+                                             weighting begins. It is 0 once
+                                             the last slice has ended with no
+                                             block loaded, even while bit 0
+                                             still shows queued symbols.
 0x01C    ``BLOCK_COUNT``   R       0         blocks whose last symbol has left,
                                              mod 2^32
 =======  ================  ======  ========  ====================================
@@ -137,10 +170,11 @@ any access to an unlisted address (a read then returns 0), or any access
 while the core side is in reset.
 
 The registers live in the ``core_clk`` domain. An access is forwarded to it,
-and ``apb_pready`` rises once the core side has answered, at least two
-``apb_clk`` cycles after the access phase begins. A write takes effect in the
-core domain before ``apb_pready`` rises. A read returns the value at the
-moment the core side takes the request.
+and ``apb_pready`` rises once the core side has answered. An access has at
+least two wait states, and at the rated clocks (``core_clk`` 941 ps,
+``apb_clk`` 10 ns) at most four. A write takes effect in the core domain
+before ``apb_pready`` rises. A read returns the value at the moment the core
+side takes the request.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -153,31 +187,36 @@ received FFT starts within 8 cycles after both the block's last sample beat
 has been taken and the previous block's last slice has ended. For a
 write whose forwarding is under way across that cycle, either outcome is
 allowed; the testbench must accept both. ``BLOCK_COUNT`` counts a block in
-the cycle after its last symbol beat is taken.
+the cycle after its last symbol beat is taken. A ``CONTROL`` clear in that
+same cycle wins, and the block is not counted.
 
 Resets
 ------
 
-=================================  ============================================
-event                              outcome
-=================================  ============================================
-``core_rst_n`` alone               the block in flight, any partly loaded
-                                   block and any queued symbols are dropped;
-                                   the weight-loaded state is cleared; the
-                                   registers return to their reset values;
-                                   ``samples_ready``, ``weights_ready`` and
-                                   ``symbols_valid`` are low from the
-                                   assertion until after the synchronized
-                                   reset ends
-``apb_rst_n`` alone                the APB side returns to idle with
-                                   ``apb_pready`` low; the engine and its
-                                   registers continue; an access that it
-                                   interrupts may or may not take effect
-both together                      both of the above
-APB access during ``core_rst_n``   completes with ``apb_pslverr``
-a request still high when a reset  ignored by the core side until it has
-ends                               been seen low, so no access is repeated
-=================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event
+     - outcome
+   * - ``core_rst_n`` alone
+     - the block in flight, any partly loaded block and any queued symbols
+       are dropped; the weight-loaded state is cleared; the registers return
+       to their reset values; ``samples_ready``, ``weights_ready`` and
+       ``symbols_valid`` are low from the assertion until after the
+       synchronized reset ends
+   * - ``apb_rst_n`` alone
+     - the APB side returns to idle, with ``apb_pready`` low from the
+       assertion; the engine and its registers continue; an access that it
+       interrupts may or may not take effect
+   * - both together
+     - both of the above
+   * - APB access during ``core_rst_n``
+     - an access that begins while ``core_rst_n`` is low completes with
+       ``apb_pslverr``
+   * - a request still high when a reset ends
+     - ignored by the core side until it has been seen low, so no access is
+       repeated
 
 The APB side sees the end of a core reset through its own two-flop
 synchronizer, so an access that begins within 4 ``apb_clk`` cycles after

@@ -290,16 +290,16 @@ Schedule
 --------
 
 =====================  ==========  =========  ============================
-phase                  reads       writes     cycles at ``LANES = 1``
+phase                  reads       writes     cycles
 =====================  ==========  =========  ============================
 sample load            port        A          128, overlapped
 received FFT           A, B        B          5 x (128 + turnaround)
-weighting, pass p      B, u_rx,    A, u_rx    512 + latency
+weighting, pass p      B, u_rx,    A, u_rx    512 / ``LANES`` + latency
                        u_wt
 IFFT                   A, B        B          5 x (128 + turnaround)
-slice                  B, u_err    A, u_err   512 + latency
+slice                  B, u_err    A, u_err   512 / ``LANES`` + latency
 decision FFT           A, B        B          5 x (128 + turnaround)
-last slice             B, u_err    symbols    448 + latency
+last slice             B, u_err    symbols    448 / ``LANES`` + latency
 =====================  ==========  =========  ============================
 
 A block with ``P`` passes runs the received FFT, then for each pass the
@@ -308,14 +308,28 @@ the last. At three passes this is six transforms, three weighting phases,
 two full slices and one last slice. With the pipelines as built, a transform
 takes at most 686 cycles (a turnaround of 11), a weighting phase 524, a full
 slice 523 and a last slice 459, so a block takes 6 x 686 + 3 x 524 +
-2 x 523 + 459 = 7,193 cycles plus a cycle or two between phases. The
-testbench measures 7,205 against the required 7,300. Each further cycle of
-transform turnaround costs 30 cycles a block, so the turnaround must not
-exceed 12 cycles. The next block's samples are taken into set A during the
-last slice, so under back-to-back load the block period equals this
-processing time. The latency from the last sample of a block to its last
-symbol is then a few cycles more than the period, against the bound of
-7,800.
+2 x 523 + 459 = 7,193 cycles plus one cycle between successive phases, 12 in
+all. The testbench measures 7,205 against the required 7,300. Each further
+cycle of transform turnaround costs 30 cycles a block, so the turnaround must
+not exceed 12 cycles.
+
+At ``LANES = 2`` the transforms are unchanged, and a weighting phase takes
+268 cycles, a full slice 267 and a last slice 235. A block then takes 1,879,
+3,790 and 5,701 cycles at one, two and three passes, gaps included, as a
+build of the testbench with the top at ``LANES = 2`` measures at the ports.
+
+The next block's samples are taken into set A during the last slice, so
+under back-to-back load the block period equals this processing time. A
+source at full rate delivers the next block's 128 beats in about the first
+128 cycles of the 459-cycle last slice, and the block then waits for the
+slice to end before its received FFT starts. Its latency from the last
+sample beat to the last symbol beat is therefore 7,537 cycles at three
+passes (5,809 at ``LANES = 2``), against the bound of 7,800. These two
+figures were measured at the ports over the later blocks of
+``test=workload``, with a probe added to the testbench, which itself reports
+only the period. A block that reaches an idle engine starts its received FFT
+three cycles after its last sample beat. ``test=rotation`` offers one block
+every 8,650 cycles and measures a latency of 7,208 cycles.
 
 The sequencer copies the configuration (pass count, modulation, feedback
 scales, taps) into a shadow register in the cycle that a block's received
