@@ -273,6 +273,14 @@ What the bench does not cover
   a gate-level simulation. The four-state run below covers the reset from an
   unknown start, with idle inputs only.
 * ``LANES = 2`` is not built, since the bench does not override parameters.
+  The schedule's figures at ``LANES = 2`` come from a scratch copy of the
+  bench with the parameter set in its instance.
+* The APB task drives the bus with non-blocking assignments inside a task
+  called from an ``initial`` block, which Verilator runs as blocking ones
+  (its INITIALDLY warning). Which of the drive and the design's sampling
+  comes first at that edge is then left to the simulator's scheduling. In
+  every run so far the design sampled the bus as intended (four wait states
+  at the rated clocks), but the bench does not guarantee it.
 
 Four-state reset simulation
 ---------------------------
