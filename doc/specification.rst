@@ -474,7 +474,12 @@ add about one level's delay. The tree uses SLVT buffers on M5 and above.
 It has no dummy loads. Each leaf buffer is the smallest of BUFx4, BUFx6f
 and BUFx8 that keeps its registers' clock pins within 45 ps at SS on the
 placement estimate, so the leaves are balanced by the size of their buffer
-and their place rather than by added load.
+and their place rather than by added load. The one exception is a register
+that arrives more than 20 ps before the mean at SS on that estimate, such as
+one on a short second-level leaf of the ungated branch. Its leaf gets a
+BUFx4 in front of its buffer (or the register a BUFx4 of its own, where its
+net also drives buffers), because such gaps nearly double on global-route
+parasitics.
 
 Idle macros are stopped by ``ce_in`` (``ren_in``, ``wen_in``), never by a gate
 of their own. Multiplier operand registers hold their value while their unit
@@ -487,24 +492,27 @@ The full design first synthesized to 67,782 ASAP7 cells with ``LANES = 1``,
 already a third over the plan's 50,000, so ``LANES`` stays at 1: two lanes
 would add a second weighting and slicer lane, about 24,000 cells, and buy
 cycles that the schedule does not need. After the products were pipelined
-for the clock (see the run records), the design synthesizes to 77,856 cells
-and 13,420 um2 including the SRAMs' Liberty area.
+for the clock (see the run records), the design synthesizes to 78,830 cells
+and 13,456 um2 including the SRAMs' Liberty area. Sign-off's size check
+leaves out the 5,358 buffers and ties and counts 73,465 cells against its
+bar of 75,000, which is 1.5 times the planned 50,000 (run signoff-10).
 
 The table gives each unit's generic cell count (Yosys ``synth`` with the
-hierarchy kept, before mapping) and its flops in the mapped netlist.
+hierarchy kept, before mapping) and its flops in the mapped netlist, both
+of the RTL of run signoff-10.
 
 ======================  ==============  =====  ====================================
 unit                    generic cells   flops  clock
 ======================  ==============  =====  ====================================
-transform               34,681          2,736  ``u_cg_fft``
+transform               34,417          2,609  ``u_cg_fft``
 workspace ports         3,568           286    ``u_cg_wsrd``, ``u_cg_wswr``
-weighting               19,317          2,007  lane, feedback and memory gates
+weighting               19,277          1,987  lane, feedback and memory gates
 slicer                  5,488           1,007  lane, predictor and memory gates
-stream ports            4,079           1,382  ``u_cg_sin``, ``u_cg_win``,
+stream ports            4,073           1,382  ``u_cg_sin``, ``u_cg_win``,
                                                ``u_cg_sout``, free clock
-sequencer, registers    802             303    ``u_cg_reg``, free clocks
+sequencer, registers    802             306    ``u_cg_reg``, free clocks
 reset synchronizers     6               4      free clocks
-total                   67,969          7,728
+total                   67,631          7,581
 ======================  ==============  =====  ====================================
 
 The transform and the weighting are over their planned 19,000 and 13,000

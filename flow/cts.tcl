@@ -686,6 +686,86 @@ split_wide_clock_nets 8 40
 # clknet_1_0__leaf_clk_slane), so the drivers are checked once more.
 strengthen_clock_drivers $strong_driver_limit
 
+# Early registers
+# A short branch can leave registers well ahead of the rest: in signoff-10
+# the sequencer's enable registers sat on second-level leaves of the ungated
+# branch at 30 ps before the mean, and one register of u_cg_mem hung on a
+# third-level BUFx24 at 44 ps before it. Such gaps grew to 47 ps on
+# global-route parasitics, for a skew of 76.8 ps against 80 allowed. A leaf
+# whose registers arrive over 20 ps before the mean at SS gets a BUFx4 in
+# front of its buffer, and a register on a net that also drives buffers
+# gets a BUFx4 of its own. Each step adds about 13 ps, and the pass runs
+# twice.
+set early_limit 20
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set delay_count 0
+for {set round 0} {$round < 2} {incr round} {
+  sta::set_cmd_scene [sta::find_scene ss]
+  sta::find_timing
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival > 1e6} continue
+    lappend arrivals [list $iterm $arrival]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+  set early_nets [dict create]
+  foreach entry $arrivals {
+    lassign $entry iterm arrival
+    if {$arrival < $mean - $early_limit} { dict lappend early_nets [[$iterm getNet] getName] $iterm }
+  }
+  if {[dict size $early_nets] == 0} break
+  dict for {net_name early_pins} $early_nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} { set leaf 0 }
+    }
+    if {$driver ne "" && $leaf && [string match BUF* [[$driver getMaster] getName]]} {
+      incr delay_count
+      set delay [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_count]
+      set delayed [odb::dbNet_create $block clknet_delay_$delay_count]
+      $delayed setSigType CLOCK
+      set driver_input [$driver findITerm A]
+      [$delay findITerm A] connect [$driver_input getNet]
+      $driver_input disconnect
+      $driver_input connect $delayed
+      [$delay findITerm Y] connect $delayed
+      lassign [lrange [$driver_input getAvgXY] 1 2] x y
+      $delay setLocation [expr {int($x)}] [expr {int($y)}]
+      $delay setPlacementStatus PLACED
+      puts [format "Early leaf %s: %d registers, %s in front of %s" $net_name [llength $early_pins] \
+        [$delay getName] [$driver getName]]
+    } else {
+      foreach iterm $early_pins {
+        incr delay_count
+        set delay [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_count]
+        set delayed [odb::dbNet_create $block clknet_delay_$delay_count]
+        $delayed setSigType CLOCK
+        set frozen [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $delayed
+        [$iterm getInst] setDoNotTouch $frozen
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delayed
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        $delay setLocation [expr {int($x)}] [expr {int($y)}]
+        $delay setPlacementStatus PLACED
+        puts [format "Early register %s on %s: %s of its own" [[$iterm getInst] getName] $net_name [$delay getName]]
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "Early registers, round %d: mean %.1f ps, %d nets" [expr {$round + 1}] $mean [dict size $early_nets]]
+}
+
 report_clock_figures "Tree"
 
 # Timing repair at both corners
