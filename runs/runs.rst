@@ -534,3 +534,25 @@ placement estimate of ``scripts/power/estimate.tcl`` (marked "estimate").
      - unchanged
      - not run
      - ``eco-dry-2.rst``
+   * - signoff-10
+     - afa8a6a, fresh clone
+     - detailed route, stopped in its first pass (tree skew 76.8 ps on global-route parasitics)
+     - +7.1 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - not finished (21,674 markers in the first pass)
+     - 14,304 (placement)
+     - not measured
+     - ``signoff-10.rst``
+   * - cts-10
+     - 23dcceb on signoff-10's placed database
+     - global route with the delay buffers for early registers
+     - +8.6
+     - 0
+     - +15.0 (FF)
+     - 0
+     - not routed
+     - 14,605 (tree stage)
+     - not measured
+     - ``cts-10.rst``
