@@ -21,7 +21,7 @@ inside the block, and a demapper that captures 50 ps later eats 50 ps of the
 symbol outputs' hold margin.
 
 The arrivals below are the mean arrivals at the block's registers in the
-heads of the Liberty models of run signoff-9 (SS and FF), and of a TT model
+heads of the Liberty models of run signoff-11 (SS and FF), and of a TT model
 written the same way from the same database (``flow/views_liberty.tcl`` with
 ``KIT_CORNERS=tt``, not delivered). They count from the block's clock pin,
 with no driving cell, as the models do.
@@ -29,9 +29,9 @@ with no driving cell, as the models do.
 ======  ============================  ============================
 corner  ``core_clk`` mean arrival     ``apb_clk`` mean arrival
 ======  ============================  ============================
-SS      267.9 ps                      50.6 ps
-TT      211.2 ps                      39.1 ps
-FF      180.6 ps                      32.9 ps
+SS      259.4 ps                      50.3 ps
+TT      204.0 ps                      38.7 ps
+FF      174.1 ps                      32.6 ps
 ======  ============================  ============================
 
 In mode ``shift`` both clocks run at 10 ns and must be pulsed in phase. The
@@ -76,7 +76,7 @@ The budgets are those of mode ``func``, with periods of 941 ps and 10 ns, in
 in the port limits of ``signoff/ibdfe.limits.toml``. For example, at SS the
 sample distributor must get ``samples_data`` from its register to the block's
 pin by 376 ps after ``core_clk`` reaches the block's registers, which in run
-signoff-9 is 267.9 ps after the clock pin on average. ``samples_ready`` leaves
+signoff-11 is 259.4 ps after the clock pin on average. ``samples_ready`` leaves
 the block by 565 ps after that arrival and must reach the distributor's
 register within the remaining 376 ps. The figures hold at SS with the top
 level's own derates.
@@ -125,10 +125,10 @@ The die is 200.88 x 133.92 um (26,901.8 um2) and holds a core of
 the top level places the block by its die outline. The seven SRAMs stand
 along the north edge of the core.
 
-The layout figures below come from the build of run signoff-6, which has
-this outline, unless noted. Signoff-6 has a new clock tree but the same pins,
-supply straps, abstract and chain order as run signoff-4, whose build the
-release run of release 1.1, signoff-5, repeated exactly.
+The layout figures below come from the build of run signoff-11, which has
+this outline, unless noted. Signoff-11 has the outline and the supply straps
+of release 1.3 (run signoff-9), but its pins and its chain order are new, so
+its abstract and its chain order view differ from those of release 1.3.
 
 Pins
 ~~~~
@@ -144,25 +144,27 @@ The flow fixes the edge and the layer of every port, not the order along the
 edge. The pin placer puts each pin next to the logic that it serves, so the
 bits of a bus are not in index order, and the sample and weight pins are
 interleaved over the west edge. The spans below are those of the final DEF
-of run signoff-6, which are the same as in run signoff-4. Another build may
+of run signoff-11, whose abstract has the same pins. Another build may
 choose the positions along every edge afresh, so the top level must take the
-pin positions from the abstract of the build that it receives. Signoff-6's
-abstract is identical to that of signoff-4, which was identical to that of
-release 1.0 (run signoff-3), so no pin has moved between the three.
+pin positions from the abstract of the build that it receives. Between
+release 1.3 and signoff-11, 330 of the 349 signal pins moved along their
+edges, and the abstract changed with them. Every pin kept its edge and
+layer, and only ``core_clk``, ``scan_in[15:0]``, ``samples_data[62]`` and
+``symbols_last`` kept their places.
 
 ======  =====  ===============================================  ====  =====================
-edge    layer  ports                                            pins  signoff-6 span (um)
+edge    layer  ports                                            pins  signoff-11 span (um)
 ======  =====  ===============================================  ====  =====================
-west    M4     ``samples_data[95:0]``, ``samples_valid``,       98    y 74.988 to 114.828
+west    M4     ``samples_data[95:0]``, ``samples_valid``,       98    y 77.004 to 113.196
                ``samples_ready``
-west    M4     ``weights_data[63:0]``, ``weights_valid``,       66    y 86.412 to 124.140
+west    M4     ``weights_data[63:0]``, ``weights_valid``,       66    y 85.548 to 125.292
                ``weights_ready``
-east    M4     ``symbols_data[63:0]``, ``symbols_last``,        67    y 15.372 to 61.644
+east    M4     ``symbols_data[63:0]``, ``symbols_last``,        67    y 9.324 to 48.780
                ``symbols_valid``, ``symbols_ready``
-south   M5     ``scan_in[15:0]``, ``scan_en``                   17    x 4.044 to 13.356
-south   M5     ``scan_out[15:0]``                               16    x 40.716 to 42.156
+south   M5     ``scan_in[15:0]``, ``scan_en``                   17    x 4.044 to 10.380
+south   M5     ``scan_out[15:0]``                               16    x 42.924 to 44.364
 south   M5     ``core_clk``                                     1     x 61.644
-south   M5     the 81 APB ports, ``apb_clk``, ``core_rst_n``,   84    x 159.948 to 196.620
+south   M5     the 81 APB ports, ``apb_clk``, ``core_rst_n``,   84    x 162.636 to 191.244
                ``apb_rst_n``
 inside  M7     ``VDD``, ``VSS``                                 2     18 straps each
 ======  =====  ===============================================  ====  =====================
@@ -175,7 +177,7 @@ Supply
 131.769 um (``flow/pdn.tcl``, offset 2.0 um from the core's west edge). In
 the current floorplan the strap centres are at x = 5.240 + 10.8n um for
 ``VSS`` and x = 5.976 + 10.8n um for ``VDD`` (n = 0 to 17), which the
-final DEF of run signoff-6 confirms, as that of signoff-4 did.
+final DEF of run signoff-11 confirms.
 
 M8 is horizontal in this kit, so the top level's M8 straps cross the block
 from west to east and land on every M7 strap of their own net. A strap at any
@@ -188,15 +190,15 @@ abstract leaves V7 and M8 free over the whole block.
 IR drop
 ~~~~~~~
 
-In run signoff-9, sign-off measured a static drop of 0.94% (6.58 mV), the
-worse of ``VDD`` and ``VSS`` (``VSS`` read 6.37 mV, 0.91%), at the
-60.09 mW of ``test=workload`` at TT and 0.7 V. The figure is an estimate,
+In run signoff-11, sign-off measured a static drop of 0.91% (6.37 mV), the
+worse of ``VDD`` and ``VSS`` (``VDD`` read 5.36 mV, 0.77%), at the
+60.33 mW of ``test=workload`` at TT and 0.7 V. The figure is an estimate,
 because the SRAMs' power is that of their typical-only views plus the fixed
 figures of the sign-off limits (2.5 to 6.0 mW a macro). Against the limit
-of 2% (14 mV) the block uses 0.94%, or 47% of the budget, which leaves
-1.06% (7.4 mV) for the top level's grid down to the straps. (Runs
-signoff-2, signoff-3, signoff-4 and signoff-6, of earlier builds with the
-same grid, read 0.91%, 1.33%, 1.12% and 1.00%.)
+of 2% (14 mV) the block uses 0.91%, or 45% of the budget, which leaves
+1.09% (7.6 mV) for the top level's grid down to the straps. (Runs
+signoff-2, signoff-3, signoff-4, signoff-6 and signoff-9, of earlier builds
+with the same grid, read 0.91%, 1.33%, 1.12%, 1.00% and 0.94%.)
 
 Sign-off took both nets as ideal supplies over their 18 M7 pin shapes, that
 is along the whole length of every strap. The drop along a strap between two
@@ -206,8 +208,8 @@ signoff-2 found in each strap (up to 13 mA, 89 mA in all per net, most of it
 in the straps over the workspace SRAMs) and sign-off's 0.401 ohm per square
 for M7, taking the worst alignment of the top level's grid to the block and
 ignoring the block's M5 and M6 straps, which makes the estimate somewhat
-pessimistic. The strap currents of signoff-3, signoff-4 and signoff-6 were
-not read, so the table below was not re-measured on signoff-6.
+pessimistic. The strap currents of the later builds were not read, so the
+table below was not re-measured on signoff-11.
 
 =============================  ============================
 M8 pitch of each net           largest drop along a strap
@@ -218,15 +220,15 @@ M8 pitch of each net           largest drop along a strap
 =============================  ============================
 
 A ``VDD`` and a ``VSS`` M8 strap every 5.4 um over the block keep the straps'
-share small (1.5 mV of the 7.0 mV left). At 10.8 um the straps alone would
-take 5.6 mV, which leaves only 1.4 mV for the rest of the top level's
+share small (1.5 mV of the 7.6 mV left). At 10.8 um the straps alone would
+take 5.6 mV, which leaves only 2.0 mV for the rest of the top level's
 grid.
 
 Power
 -----
 
 The table gives the block's power in mW for the testbench's three windows at
-each corner, from the final netlist and SPEF of run signoff-6 with the
+each corner, from the final netlist and SPEF of run signoff-11 with the
 activity of a zero-delay gate-level simulation (``make power-figures``).
 The SRAM column and the totals rest on the typical-only SRAM views, which
 serve every corner, so they are estimates. Glitch power is left out.
@@ -234,30 +236,32 @@ serve every corner, so they are estimates. Glitch power is left out.
 =========  ======  =======  =======  ==============
 test       corner    total    SRAMs  standard cells
 =========  ======  =======  =======  ==============
-idle       TT        2.238    0.902           1.336
-idle       SS        3.479    0.902           2.576
-idle       FF        2.553    0.902           1.650
-one pass   TT       11.505    5.504           6.001
-one pass   SS       11.728    5.504           6.224
-one pass   FF       13.359    5.504           7.855
-full load  TT       36.106   17.267          18.839
-full load  SS       33.917   17.267          16.650
-full load  FF       42.166   17.267          24.899
+idle       TT        2.257    0.902           1.355
+idle       SS        3.547    0.902           2.645
+idle       FF        2.567    0.902           1.664
+one pass   TT       11.594    5.504           6.090
+one pass   SS       11.853    5.504           6.349
+one pass   FF       13.469    5.504           7.965
+full load  TT       36.355   17.268          19.087
+full load  SS       34.197   17.268          16.929
+full load  FF       42.490   17.268          25.222
 =========  ======  =======  =======  ==============
 
 Idle is 20,000 cycles after reset, configuration and the weight load with
 no block in flight. One pass covers three 8,650-cycle slots, each a block
 of one pass and its gap. Full load runs from the first to the last
-``symbols_last`` of blocks of three passes back to back. At full load the standard cells take 18.839 mW at
-TT, against 20.968 mW in release 1.1, since the clock tree lost its dummy
-loads and its leaf buffers are sized to their load. Leakage is about 0.14 mW
-at TT and 1.2 mW at SS. Sign-off's own figure at TT adds fixed SRAM figures
-and comes to 60.09 mW, which is the power behind the IR drop above.
+``symbols_last`` of blocks of three passes back to back. At full load the
+standard cells take 19.087 mW at TT, against 20.968 mW in release 1.1, since
+the clock tree lost its dummy loads and its leaf buffers are sized to their
+load. Leakage at full load is about 0.15 mW at TT and 1.2 mW at SS.
+Sign-off's own figure at TT adds fixed SRAM figures and comes to 60.33 mW,
+which is the power behind the IR drop above.
 
-Without the SRAMs, sign-off's power check gives 18.397 mW and the table
-above 18.839 mW at TT, on the final netlist and SPEF of run signoff-7 (the
-same figures as signoff-6). We repeated both in OpenSTA on that netlist and
-SPEF, changing one input at a time:
+Without the SRAMs, sign-off's power check gives 18.640 mW and the table
+above 19.087 mW at TT. On the final netlist and SPEF of run signoff-7 the
+two read 18.397 and 18.839 mW (the same figures as signoff-6), and we
+repeated both in OpenSTA on that netlist and SPEF, changing one input at a
+time:
 
 ============================  ==========  =============  ==========  ===========  =======
 mW at TT, standard cells      sequential  combinational  clock tree  clock gates    total
@@ -293,48 +297,48 @@ the synchronizers and reset synchronizers are not scanned. The full order of
 every chain is delivered as the chain order view, ``ibdfe_chains.txt``, which
 the views step writes by tracing the chains through the final database
 (``flow/views_chains.tcl``). The table below is taken from that file for the
-final database of run signoff-6, whose file is identical to that of run
-signoff-4. The scan shift simulation of the same database shifted through
-every chain and found every flop and lockup latch holding its bit in the
-file's order.
+final database of run signoff-11. Its chains have the lengths of release
+1.3's, but the order of the flops along them is new. The scan shift
+simulation of the same database shifted through every chain and found every
+flop and lockup latch holding its bit in the file's order.
 
 =====  =====  ====================================================================  ====================================================================  =================
 chain  flops  first element (after ``scan_in``)                                     last element (drives ``scan_out``)                                    clocks
 =====  =====  ====================================================================  ====================================================================  =================
-0      474    ``u_apb_regs.block_count\[24\]$_SDFFE_PP0P_``                         ``u_weighting.lanes\[0\].u_lane.iq_outer\[16\]$_DFF_P_``              core_clk, apb_clk
-1      474    ``u_weighting.lanes\[0\].u_lane.qi_outer\[19\]$_DFF_P_``              ``u_weighting.lanes\[0\].u_lane.c_outer_i\[29\]$_DFF_P_``             core_clk
-2      474    ``u_weighting.lanes\[0\].u_lane.c_outer_i\[31\]$_DFF_P_``             ``u_stream_out.g_slot\[12\].low\[23\]$_DFFE_PP_``                     core_clk
-3      473    ``u_stream_out.g_slot\[12\].low\[13\]$_DFFE_PP_``                     ``u_stream_out.g_slot\[8\].high\[30\]$_DFFE_PP_``                     core_clk
-4      473    ``u_stream_out.g_slot\[14\].high\[30\]$_DFFE_PP_``                    ``u_weighting.lanes\[0\].u_lane.k2\[14\]$_DFF_P_``                    core_clk
-5      473    ``u_weighting.lanes\[0\].u_lane.k2\[23\]$_DFF_P_``                    ``u_weighting.lanes\[0\].u_lane.k3_lh\[13\]$_DFF_P_``                 core_clk
-6      473    ``u_weighting.lanes\[0\].u_lane.k3_lh\[14\]$_DFF_P_``                 ``u_fft.u_butterfly.operand\[57\]$_DFFE_PP_``                         core_clk
-7      473    ``u_fft.u_twiddle1.c_copy_inverted\[4\]$_DFFE_PP_``                   ``u_fft.u_butterfly.group2_hold\[52\]$_DFFE_PP_``                     core_clk
-8      473    ``u_fft.u_butterfly.g_multiply\[1\].rounded\[27\]$_DFFE_PP_``         ``u_fft.u_butterfly.g_multiply\[2\].rounded\[31\]$_DFFE_PP_``         core_clk
-9      473    ``u_fft.u_butterfly.y_re\[1\]\[25\]$_DFFE_PP_``                       ``u_sequencer.shadow_passes\[0\]$_SDFFE_PN1P_``                       core_clk
-10     473    ``u_fft.pair_count\[0\]$_SDFFE_PP0P_``                                ``u_fft.u_butterfly.g_multiply\[0\].high_high\[2\]\[11\]$_DFFE_PP_``  core_clk
-11     473    ``u_fft.u_butterfly.g_multiply\[0\].high_high\[2\]\[13\]$_DFFE_PP_``  ``u_slicer.lanes\[0\].u_lane.low_q\[3\]$_DFF_P_``                     core_clk
-12     473    ``u_slicer.lanes\[0\].u_lane.sum_q\[1\]$_DFF_P_``                     ``u_slicer.lanes\[0\].u_lane.z_i\[0\]$_DFFE_PP_``                     core_clk
-13     473    ``u_slicer.lanes\[0\].u_lane.z_i\[2\]$_DFFE_PP_``                     ``u_weighting.wt_word\[40\]$_DFFE_PP_``                               core_clk
-14     473    ``u_weighting.wt_word\[66\]$_DFFE_PP_``                               ``u_weighting.rx_wdata\[9\]$_DFFE_PP_``                               core_clk
-15     473    ``u_weighting.rx_wdata\[13\]$_DFFE_PP_``                              ``u_stream_in.weight_even\[59\]$_DFFE_PP_``                           core_clk
+0      474    ``u_apb_regs.response_data\[4\]$_SDFFCE_PP0P_``                       ``u_weighting.lanes\[0\].u_lane.bs_q_qi_n\[14\]$_DFFE_PP_``           core_clk, apb_clk
+1      474    ``u_weighting.lanes\[0\].u_lane.bs_q_qi_n\[10\]$_DFFE_PP_``           ``u_weighting.lanes\[0\].u_lane.d_stage2\[25\]$_DFF_P_``              core_clk
+2      474    ``u_weighting.lanes\[0\].u_lane.d_stage2\[18\]$_DFF_P_``              ``u_stream_out.g_slot\[8\].low\[7\]$_DFFE_PP_``                       core_clk
+3      473    ``u_stream_out.g_slot\[14\].low\[27\]$_DFFE_PP_``                     ``u_stream_out.g_slot\[0\].high\[23\]$_DFFE_PP_``                     core_clk
+4      473    ``u_stream_out.g_slot\[2\].high\[9\]$_DFFE_PP_``                      ``u_weighting.lanes\[0\].u_lane.a_i\[14\]$_DFF_P_``                   core_clk
+5      473    ``u_weighting.lanes\[0\].u_lane.a_i\[13\]$_DFF_P_``                   ``u_weighting.lanes\[0\].u_lane.f_q\[13\]$_DFFE_PP_``                 core_clk
+6      473    ``u_weighting.lanes\[0\].u_lane.k3_x\[11\]$_DFF_P_``                  ``u_slicer.lanes\[0\].u_lane.p1_i_high\[15\]$_DFF_P_``                core_clk
+7      473    ``u_slicer.lanes\[0\].u_lane.low_i\[21\]$_DFF_P_``                    ``u_fft.u_butterfly.g_multiply\[0\].low_high\[3\]\[8\]$_DFFE_PP_``    core_clk
+8      473    ``u_fft.u_butterfly.g_multiply\[0\].low_low\[3\]\[6\]$_DFFE_PP_``     ``u_fft.u_twiddle0.cos_first$_DFFE_PP_``                              core_clk
+9      473    ``u_fft.u_twiddle0.cos_magnitude\[5\]$_SDFFCE_PP0P_``                 ``u_fft.u_butterfly.g_multiply\[2\].rounded\[14\]$_DFFE_PP_``         core_clk
+10     473    ``u_fft.u_butterfly.y_im\[0\]\[57\]$_DFFE_PP_``                       ``u_fft.u_butterfly.y_im\[1\]\[14\]$_DFFE_PP_``                       core_clk
+11     473    ``u_fft.u_butterfly.y_im\[1\]\[31\]$_DFFE_PP_``                       ``u_fft.u_twiddle1.sin_magnitude\[7\]$_SDFFCE_PP0P_``                 core_clk
+12     473    ``u_fft.u_twiddle1.sin_magnitude\[0\]$_SDFFCE_PP0P_``                 ``u_slicer.lanes\[0\].u_lane.zs4_i\[12\]$_DFF_P_``                    core_clk
+13     473    ``u_slicer.lanes\[0\].u_lane.zs3_q\[9\]$_DFF_P_``                     ``u_weighting.wt_word\[34\]$_DFFE_PP_``                               core_clk
+14     473    ``u_weighting.wt_word\[35\]$_DFFE_PP_``                               ``u_weighting.wg_wr_data0\[15\]$_DFFE_PP_``                           core_clk
+15     473    ``u_slicer.sl_wr_data0\[15\]$_DFFE_PP_``                              ``u_ws.write0_address_q\[6\]$_DFFE_PP_``                              core_clk
 =====  =====  ====================================================================  ====================================================================  =================
 
 Every chain begins and ends on ``core_clk``, which times the scan ports.
 Chain 0 alone passes through the ``apb_clk`` domain, 73 flops between two
 lockup latches. The stitch inserts them as ``DLLx1_ASAP7_75t_L``, and the
-final netlist of run signoff-6 has them as ``DLLx1_ASAP7_75t_R``. In the file
+final netlist of run signoff-11 has them as ``DLLx1_ASAP7_75t_R``. In the file
 a latch takes a position of its own, so chain 0 has 476 positions for its
 474 flops:
 
 ========  ======  ========  ========================================================================
 position  kind    clock     instance
 ========  ======  ========  ========================================================================
-237       flop    core_clk  ``u_weighting.lanes\[0\].u_lane.sb_q\[23\]$_DFF_P_``
+237       flop    core_clk  ``u_weighting.lanes\[0\].u_lane.sb_i\[8\]$_DFF_P_``
 238       latch   core_clk  ``scan_lockup_0``
-239       flop    apb_clk   ``u_apb_regs.hold_wdata\[3\]$_DFFE_PP_``, first of the 73
-311       flop    apb_clk   ``u_apb_regs.hold_wdata\[9\]$_DFFE_PP_``, last of the 73
+239       flop    apb_clk   ``u_apb_regs.hold_wdata\[11\]$_DFFE_PP_``, first of the 73
+311       flop    apb_clk   ``u_apb_regs.hold_index\[0\]$_DFFE_PP_``, last of the 73
 312       latch   apb_clk   ``scan_lockup_1``
-313       flop    core_clk  ``u_weighting.lanes\[0\].u_lane.sb_q\[28\]$_DFF_P_``
+313       flop    core_clk  ``u_weighting.lanes\[0\].u_lane.sb_i\[0\]$_DFF_P_``
 ========  ======  ========  ========================================================================
 
 Each latch is clocked by the domain that launches into it and is transparent
@@ -345,7 +349,7 @@ during shift.
 
 In shift the paths into and out of both latches are timed for setup and hold,
 those between the clocks at their common edges. The table gives their slack in
-ps on the build of run signoff-6, from ``scripts/checks/lockup_slack.tcl`` on
+ps on the build of run signoff-11, from ``scripts/checks/lockup_slack.tcl`` on
 the final database and SPEF, one corner a session. That session leaves
 ``scan_en`` free, because OpenSTA passes no clock edge through a clock gate
 whose test input is held at 1. Sign-off times the same mode with ``scan_en``
@@ -355,19 +359,19 @@ held at 1. The flops are those at positions 237, 239, 311 and 313 above.
 path            from, to                       SS      SS      TT      TT      FF      FF
                                                setup   hold    setup   hold    setup   hold
 ==============  =============================  ======  ======  ======  ======  ======  ======
-into latch 0    ``sb_q[23]`` (core_clk) to     4913.3  60.4    4924.2  37.7    4933.0  27.6
+into latch 0    ``sb_i[8]`` (core_clk) to      4926.6  46.3    4934.7  26.9    4941.5  18.9
                 ``scan_lockup_0``
-out of latch 0  ``scan_lockup_0`` to           4525.6  5339.6  4645.9  5244.8  4709.3  5195.2
-                ``hold_wdata[3]`` (apb_clk)
-into latch 1    ``hold_wdata[9]`` (apb_clk)    4904.0  50.3    4922.1  30.1    4933.5  21.4
+out of latch 0  ``scan_lockup_0`` to           4512.1  5355.6  4634.5  5256.9  4700.2  5202.7
+                ``hold_wdata[11]`` (apb_clk)
+into latch 1    ``hold_index[0]`` (apb_clk)    4904.9  48.9    4922.7  29.1    4934.0  20.7
                 to ``scan_lockup_1``
-out of latch 1  ``scan_lockup_1`` to           4979.6  4886.4  4998.6  4894.1  5011.3  4896.9
-                ``sb_q[28]`` (core_clk)
+out of latch 1  ``scan_lockup_1`` to           4954.2  4913.3  4978.5  4914.1  4990.8  4913.7
+                ``sb_i[0]`` (core_clk)
 ==============  =============================  ======  ======  ======  ======  ======  ======
 
 The paths out of the latches are the ones that cross between the clocks, and
 they keep about half a cycle both ways. The smallest figure is hold into
-``scan_lockup_1`` at FF, on a path inside the ``apb_clk`` domain.
+``scan_lockup_0`` at FF, on a path inside the ``core_clk`` domain.
 
 The power recovery at global routing resized both latches from the
 stitch's ``DLLx1_ASAP7_75t_L`` to ``DLLx1_ASAP7_75t_R`` (they are L in the
@@ -392,11 +396,11 @@ FF into ``scan_lockup_1``). The leakage saved is negligible (about 2 nW at
 TT for the pair).
 
 ``SDFHx1`` has only an inverting output, ``QN``, and each flop drives the next
-scan input from it. The latches do not invert, and in signoff-6's order view
-(the same as signoff-4's) the inversion changes at every flop and nowhere
-else. A bit is therefore inverted once for every flop that it passes, so
-chains 3 to 15 (odd length) return their input inverted and chains 0 to 2
-return it unchanged. The order view gives the inversion at every element, so
+scan input from it. The latches do not invert, and in signoff-11's order
+view the inversion changes at every flop and nowhere else. A bit is
+therefore inverted once for every flop that it passes, so chains 3 to 15
+(odd length) return their input inverted and chains 0 to 2 return it
+unchanged. The order view gives the inversion at every element, so
 a pattern tool or a test can take it from there.
 
 ``scan_en`` is held constant in both sign-off modes, so its switching is not
@@ -424,13 +428,13 @@ inverted    1 where the bit at the element's data pin (``SI`` or ``D``) is the
 instance    instance name
 ==========  =====================================================================
 
-The lines around the first latch of signoff-6's file are
+The lines around the first latch of signoff-11's file are
 
 .. code-block:: text
 
-   0 237 flop core_clk 0 u_weighting.lanes\[0\].u_lane.sb_q\[23\]$_DFF_P_
+   0 237 flop core_clk 0 u_weighting.lanes\[0\].u_lane.sb_i\[8\]$_DFF_P_
    0 238 latch core_clk 1 scan_lockup_0
-   0 239 flop apb_clk 1 u_apb_regs.hold_wdata\[3\]$_DFFE_PP_
+   0 239 flop apb_clk 1 u_apb_regs.hold_wdata\[11\]$_DFFE_PP_
 
 The views step fails and writes no file if a chain cannot be traced from
 ``scan_in`` to its own ``scan_out``, if there are not 16 chains, if an element
@@ -440,7 +444,7 @@ appears twice or if a scan flop is on no chain.
 (``scan_chains.txt`` in the build folder, from ``flow/scan_stitch.tcl``). It
 has one line per chain with four fields: chain number, flop count, first flop
 and last flop. Instance names in both files are written as in the database
-and the DEF, with a backslash before each bracket. Signoff-6's stitch list
+and the DEF, with a backslash before each bracket. Signoff-11's stitch list
 gives the same lengths and end flops as its order view.
 
 Views
@@ -504,8 +508,8 @@ derates.
 A Liberty pin has one clock-to-output arc for both checks. The SS model holds
 the late arrival and the FF model the early one, so output setup is exact at
 SS and output hold is exact at FF. Output hold at SS and output setup at FF
-come out optimistic at the top level (by up to 240.6 ps on ``samples_ready``
-in run signoff-6) and must be taken from the block's own figures instead.
+come out optimistic at the top level (by up to 238.6 ps on ``samples_ready``
+in run signoff-11) and must be taken from the block's own figures instead.
 The head of each model gives those figures, with the mean clock arrivals at
 the block's registers.
 Its budgets count from the mean arrival, whereas sign-off counts from the
@@ -530,9 +534,9 @@ edge), on an obstruction over a signal pin, on a port without a setup or hold
 path, on a negative slack, and on a model figure more than 2 ps from the
 block's own.
 
-The trial ran in run signoff-6, on the views of its build, and passed at
-both corners. The models' heads gave mean arrivals of 268.3 ps for
-``core_clk`` and 50.4 ps for ``apb_clk`` at SS, and 181.0 and 32.8 ps at
+The trial ran in run signoff-11, on the views of its build, and passed at
+both corners. The models' heads gave mean arrivals of 259.4 ps for
+``core_clk`` and 50.3 ps for ``apb_clk`` at SS, and 174.1 and 32.6 ps at
 FF. The abstract's 351 pins equal those of the final DEF, and no obstruction
 covers a signal pin.
 
@@ -550,22 +554,22 @@ inside  M7     supply     2
 
 Slack in ps from the models at the top level. The figures marked with an
 asterisk are the block's own, where the model is optimistic (output hold at
-SS and output setup at FF, by up to 240.6 ps on ``samples_ready``). The SS and
-FF models agreed with the block's own figures within 0.5 ps everywhere else.
+SS and output setup at FF, by up to 238.6 ps on ``samples_ready``). The SS and
+FF models agreed with the block's own figures within 0.4 ps everywhere else.
 
 =========  ====  ======  =========  ========  =========  ========
 interface  dir   budget  SS setup   SS hold   FF setup   FF hold
 =========  ====  ======  =========  ========  =========  ========
-samples    in    376     97.2       44.1      266.7      17.6
-samples    out   376     89.2       184.6 *   292.6 *    91.1
-weights    in    470     69.3       46.2      236.6      17.0
-weights    out   470     58.5       144.7 *   228.3 *    69.4
-symbols    in    423     73.9       72.0      221.5      29.1
-symbols    out   423     114.3      59.4 *    309.6 *    21.8
-APB        in    4500    5092.5     42.8      5278.4     15.7
-APB        out   4500    5273.4     78.9 *    5376.3 *   35.9
-scan       in    376     275.6      45.6      388.1      16.3
-scan       out   376     215.0      115.9 *   348.6 *    52.6
+samples    in    376     98.8       60.5      263.2      18.2
+samples    out   376     86.1       199.4 *   263.1 *    100.8
+weights    in    470     55.4       52.9      182.8      18.7
+weights    out   470     45.3       152.7 *   194.0 *    77.4
+symbols    in    423     74.2       86.0      258.6      33.1
+symbols    out   423     196.9      53.2 *    340.4 *    18.3
+APB        in    4500    5047.6     46.6      5265.6     16.9
+APB        out   4500    5273.1     76.4 *    5377.1 *   35.3
+scan       in    376     261.7      51.9      384.0      25.4
+scan       out   376     189.3      93.4 *    331.4 *    38.5
 =========  ====  ======  =========  ========  =========  ========
 
 On the eco-2 build, the trial was seen to fail on an abstract with ``weights_data[0]`` moved to
@@ -586,7 +590,7 @@ Not checked
 Metal-only fixes
 ----------------
 
-The block carries 59 groups of spare gates in its rows (see the
+The block carries 60 groups of spare gates in its rows (see the
 specification's section on spare cells), so that a late functional fix
 can be made in the metal and via layers alone once the base layers are on
 masks. A fix is written as a change file of new gates, cuts and joins on
@@ -655,5 +659,5 @@ following:
   the lockup-latch figures above come from a session with ``scan_en`` free
   and from a shift simulation without delays.
 - The chain list of a later build. The views step copies it unchecked.
-  Signoff-6's list was compared with the chain order view of the same build,
+  Signoff-11's list was compared with the chain order view of the same build,
   which is traced from the final database, and agreed with it.

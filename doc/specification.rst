@@ -569,23 +569,25 @@ top level places the block by the outline of its abstract. It leaves
 under the specification's bound of 26,950 um2. After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
-The final build is, for now, that of run signoff-6. Its database holds
-427,183 instances:
+The latest build is that of run signoff-11, which fails sign-off on the
+slew of one net and is not signed off. Its database holds 425,116
+instances:
 
 =====================  =========  ==============
 instances              count      area (um2)
 =====================  =========  ==============
-standard cells         81,402     10,654.1
+standard cells         81,958     10,725.0
 tap cells              3,256      94.9
-fill cells             342,518    9,569.0
+fill cells             339,895    9,498.1
 SRAMs                  7          3,832.2
 =====================  =========  ==============
 
-The 81,402 cells are those that sign-off counts as placed: every cell in the
-rows with a signal pin, so the tie cells are included and the tap and fill
-cells are not. Standard cells, tap cells and SRAMs fill the core to 57.9%.
-Release 1.1's build (runs signoff-4 and signoff-5) held 82,083 standard
-cells in 10,812.1 um2, and its tree's 700 dummy loads among them.
+The 81,958 cells are those that sign-off counts as placed: every cell in
+the rows with a signal pin, so the tie cells and the 930 spare cells are
+included and the tap and fill cells are not. They are 64% over the plan's
+50,000, because synthesis already gives 78,823 and placement, the tree,
+hold repair and the spares add about 3,100. Standard cells, tap cells and
+SRAMs fill the core to 58.2%.
 
 Threshold voltage
 -----------------
@@ -684,7 +686,8 @@ spread about 2 um around the centre, keep 5 um from the port buffers under
 the pin tracks. No group lies in an SRAM halo, since those have no rows.
 The trial on release 1.2's global placement gave 59 groups (38 on the
 grid, 7 in the channels, 14 small control) with 919 cells in 103.9 um2,
-1.2% of the standard cells and 1.0% of their area.
+1.2% of the standard cells and 1.0% of their area. The placement of run
+signoff-11 gives 60 groups with 930 cells in 105.1 um2 (1.1% and 1.0%).
 
 Spare cells and tie cells are named ``spare_gNN_FUNCTION_K`` and
 ``spare_gNN_tie``, on the net ``spare_gNN_tie_lo``. Their supplies are

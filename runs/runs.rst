@@ -556,3 +556,14 @@ placement estimate of ``scripts/power/estimate.tcl`` (marked "estimate").
      - 14,605 (tree stage)
      - not measured
      - ``cts-10.rst``
+   * - signoff-11
+     - 23dcceb, clone of signoff-10 (synthesis to placement kept)
+     - ``make signoff``: GDS, views, sign-off (fails ``electrical``: slew on one net), own checks
+     - +13.2 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 10,725.0 (sign-off)
+     - 19.087
+     - ``signoff-11.rst``
