@@ -179,8 +179,8 @@ its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), `signoff run
 --early` on the placed database and the own checks of the placed design.
 `.ci/run` calls it with an empty HOME. It passed on a clean checkout of
-commit f77b9df (the flow of release 1.4) in 19 min 15 s beside the build of
-release 1.4, and earlier on clean checkouts of the flows of releases 1.3
+commit f77b9df (the flow of signoff-11) in 19 min 15 s beside the build of
+signoff-11, and earlier on clean checkouts of the flows of releases 1.3
 (fafb736, 18 min 56 s), 1.2 (aad86c3, 18 min 30 s) and 1.1 (e9a6263,
 21 min 57 s).
 `build/` is where everything is built; make it a link to a cache folder if
@@ -204,9 +204,11 @@ the power targets of release 1.2, the spare cells, the idle operand check, the t
 views, the power figures and the slack of the lockup-latch and read-capture
 paths, three own checks at a time. It fails if any of them fails. Only SIGNOFF PASS from the command,
 with every own check passing, signs the design off. Detailed routing takes
-35 to 45 minutes and up to 25 GB at its eight threads (runs signoff-4 and
-signoff-6), so
-two builds on one machine must not route at once.
+35 to 50 minutes and up to 25 GB at its eight threads (runs signoff-4,
+signoff-6 and signoff-11), so two builds on one machine must not route at
+once. When the ECO stage repairs cells, its changed-net routing has so far
+not converged, and it routes the whole design again after three rounds
+(52 and 44 minutes in signoff-11).
 
 The stages up to global routing repeat exactly at the pinned thread counts
 (four up to the clock tree, eight from global routing on): record repeat-1
