@@ -773,6 +773,7 @@ report_clock_figures "Tree"
 # budgets' reference pin is picked with its wires (see the ECO stage).
 estimate_parasitics -placement
 read_constraints
+apply_fanout_limit
 set_propagated_clock [all_clocks]
 repair_timing -setup -repair_tns 100 -max_utilization 75
 set hold_margin 15

@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 # much over its setup.
 extract_routed $build_dir/eco.spef
 read_constraints
+apply_fanout_limit
 report_corners "Routed timing"
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]

@@ -23,6 +23,7 @@ estimate_parasitics -global_routing
 # Constraints after the parasitics, so that the port budgets' reference pin
 # is picked on the routed tree's estimate (as in the ECO stage)
 read_constraints
+apply_fanout_limit
 report_corners "Global-route timing"
 puts "Global-route design rules: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
 report_clock_figures "Global-route"
@@ -96,6 +97,7 @@ report_checks -path_delay max -corner ss -fields {slew cap fanout} -digits 1 >> 
 report_checks -path_delay min -corner ff -digits 1 >> $report_file
 puts "Repaired design rules: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance misses"
 report_clock_figures "Repaired global-route"
+report_fanout_limit "Repaired global-route"
 
 # Antennas, where the technology has rules (ASAP7 has none)
 set antenna_rules 0

@@ -57,6 +57,36 @@ proc read_constraints {} {
   read_sdc $::project_root/constraints/ibdfe.sdc
 }
 
+# Fanout
+# Routed, a BUFx24 that the placement repair had put on the symbol FIFO's
+# read select reached its 110 loads over a chain of M2 and M3 wire and gave
+# 347.7 ps of slew at the far ones at FF, against the kit's 320 ps
+# (signoff-11). The placement estimate averages the layers and saw no miss,
+# and the ECO stage's repair could not split the net. Among nets of 64 loads
+# or fewer, the worst routed slew of that build was 240.6 ps. The stages'
+# design repair therefore holds every data net to 64 loads. The limit is the
+# flow's own: the constraints carry none, and sign-off checks no fanout.
+set flow_max_fanout 64
+proc apply_fanout_limit {} {
+  set_max_fanout $::flow_max_fanout [current_design]
+}
+
+# Data nets over the limit; a net with a register clock pin is a clock net
+proc report_fanout_limit {label} {
+  set over 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads <= $::flow_max_fanout} continue
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1; break }
+    }
+    if {!$clock} { incr over }
+  }
+  puts "$label data nets over $::flow_max_fanout loads: $over"
+}
+
 proc wire_parasitics {} {
   source $::kit/setRC.tcl
 }

@@ -37,6 +37,7 @@ source [file dirname [info script]]/spares.tcl
 
 # Electrical repair and legalization
 # Port buffers come after stitching, which connects the scan ports.
+apply_fanout_limit
 buffer_ports
 estimate_parasitics -placement
 repair_design
@@ -64,5 +65,6 @@ report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $rep
 report_checks -path_delay min -corner ff -digits 1 >> $report_file
 report_design_area
 puts "Timing paths in $report_file"
+report_fanout_limit Placed
 
 write_stage place
