@@ -21,7 +21,7 @@ inside the block, and a demapper that captures 50 ps later eats 50 ps of the
 symbol outputs' hold margin.
 
 The arrivals below are the mean arrivals at the block's registers in the
-heads of the Liberty models of run signoff-11 (SS and FF), and of a TT model
+heads of the Liberty models of run signoff-12 (SS and FF), and of a TT model
 written the same way from the same database (``flow/views_liberty.tcl`` with
 ``KIT_CORNERS=tt``, not delivered). They count from the block's clock pin,
 with no driving cell, as the models do.
@@ -29,9 +29,9 @@ with no driving cell, as the models do.
 ======  ============================  ============================
 corner  ``core_clk`` mean arrival     ``apb_clk`` mean arrival
 ======  ============================  ============================
-SS      259.4 ps                      50.3 ps
-TT      204.0 ps                      38.7 ps
-FF      174.1 ps                      32.6 ps
+SS      259.7 ps                      50.2 ps
+TT      204.4 ps                      38.7 ps
+FF      174.5 ps                      32.5 ps
 ======  ============================  ============================
 
 In mode ``shift`` both clocks run at 10 ns and must be pulsed in phase. The
@@ -76,7 +76,7 @@ The budgets are those of mode ``func``, with periods of 941 ps and 10 ns, in
 in the port limits of ``signoff/ibdfe.limits.toml``. For example, at SS the
 sample distributor must get ``samples_data`` from its register to the block's
 pin by 376 ps after ``core_clk`` reaches the block's registers, which in run
-signoff-11 is 259.4 ps after the clock pin on average. ``samples_ready`` leaves
+signoff-12 is 259.7 ps after the clock pin on average. ``samples_ready`` leaves
 the block by 565 ps after that arrival and must reach the distributor's
 register within the remaining 376 ps. The figures hold at SS with the top
 level's own derates.
@@ -125,10 +125,11 @@ The die is 200.88 x 133.92 um (26,901.8 um2) and holds a core of
 the top level places the block by its die outline. The seven SRAMs stand
 along the north edge of the core.
 
-The layout figures below come from the build of run signoff-11, which has
-this outline, unless noted. Signoff-11 has the outline and the supply straps
+The layout figures below come from the build of run signoff-12, which has
+this outline, unless noted. Signoff-12 has the outline and the supply straps
 of release 1.3 (run signoff-9), but its pins and its chain order are new, so
-its abstract and its chain order view differ from those of release 1.3.
+its abstract and its chain order view differ from those of release 1.3. They
+equal those of run signoff-11, the build before it.
 
 Pins
 ~~~~
@@ -144,7 +145,7 @@ The flow fixes the edge and the layer of every port, not the order along the
 edge. The pin placer puts each pin next to the logic that it serves, so the
 bits of a bus are not in index order, and the sample and weight pins are
 interleaved over the west edge. The spans below are those of the final DEF
-of run signoff-11, whose abstract has the same pins. Another build may
+of run signoff-12, whose abstract has the same pins. Another build may
 choose the positions along every edge afresh, so the top level must take the
 pin positions from the abstract of the build that it receives. Between
 release 1.3 and signoff-11, 330 of the 349 signal pins moved along their
@@ -153,7 +154,7 @@ layer, and only ``core_clk``, ``scan_in[15:0]``, ``samples_data[62]`` and
 ``symbols_last`` kept their places.
 
 ======  =====  ===============================================  ====  =====================
-edge    layer  ports                                            pins  signoff-11 span (um)
+edge    layer  ports                                            pins  signoff-12 span (um)
 ======  =====  ===============================================  ====  =====================
 west    M4     ``samples_data[95:0]``, ``samples_valid``,       98    y 77.004 to 113.196
                ``samples_ready``
@@ -177,7 +178,7 @@ Supply
 131.769 um (``flow/pdn.tcl``, offset 2.0 um from the core's west edge). In
 the current floorplan the strap centres are at x = 5.240 + 10.8n um for
 ``VSS`` and x = 5.976 + 10.8n um for ``VDD`` (n = 0 to 17), which the
-final DEF of run signoff-11 confirms.
+final DEF of run signoff-12 confirms.
 
 M8 is horizontal in this kit, so the top level's M8 straps cross the block
 from west to east and land on every M7 strap of their own net. A strap at any
@@ -190,15 +191,16 @@ abstract leaves V7 and M8 free over the whole block.
 IR drop
 ~~~~~~~
 
-In run signoff-11, sign-off measured a static drop of 0.91% (6.37 mV), the
+In run signoff-12, sign-off measured a static drop of 0.91% (6.37 mV), the
 worse of ``VDD`` and ``VSS`` (``VDD`` read 5.36 mV, 0.77%), at the
-60.33 mW of ``test=workload`` at TT and 0.7 V. The figure is an estimate,
+60.38 mW of ``test=workload`` at TT and 0.7 V. The figure is an estimate,
 because the SRAMs' power is that of their typical-only views plus the fixed
 figures of the sign-off limits (2.5 to 6.0 mW a macro). Against the limit
 of 2% (14 mV) the block uses 0.91%, or 45% of the budget, which leaves
 1.09% (7.6 mV) for the top level's grid down to the straps. (Runs
-signoff-2, signoff-3, signoff-4, signoff-6 and signoff-9, of earlier builds
-with the same grid, read 0.91%, 1.33%, 1.12%, 1.00% and 0.94%.)
+signoff-2, signoff-3, signoff-4, signoff-6, signoff-9 and signoff-11, of
+earlier builds with the same grid, read 0.91%, 1.33%, 1.12%, 1.00%, 0.94% and
+0.91%.)
 
 Sign-off took both nets as ideal supplies over their 18 M7 pin shapes, that
 is along the whole length of every strap. The drop along a strap between two
@@ -209,7 +211,7 @@ in the straps over the workspace SRAMs) and sign-off's 0.401 ohm per square
 for M7, taking the worst alignment of the top level's grid to the block and
 ignoring the block's M5 and M6 straps, which makes the estimate somewhat
 pessimistic. The strap currents of the later builds were not read, so the
-table below was not re-measured on signoff-11.
+table below was not re-measured on signoff-12.
 
 =============================  ============================
 M8 pitch of each net           largest drop along a strap
@@ -228,7 +230,7 @@ Power
 -----
 
 The table gives the block's power in mW for the testbench's three windows at
-each corner, from the final netlist and SPEF of run signoff-11 with the
+each corner, from the final netlist and SPEF of run signoff-12 with the
 activity of a zero-delay gate-level simulation (``make power-figures``).
 The SRAM column and the totals rest on the typical-only SRAM views, which
 serve every corner, so they are estimates. Glitch power is left out.
@@ -236,29 +238,29 @@ serve every corner, so they are estimates. Glitch power is left out.
 =========  ======  =======  =======  ==============
 test       corner    total    SRAMs  standard cells
 =========  ======  =======  =======  ==============
-idle       TT        2.257    0.902           1.355
-idle       SS        3.547    0.902           2.645
-idle       FF        2.567    0.902           1.664
-one pass   TT       11.594    5.504           6.090
-one pass   SS       11.853    5.504           6.349
-one pass   FF       13.469    5.504           7.965
-full load  TT       36.355   17.268          19.087
-full load  SS       34.197   17.268          16.929
-full load  FF       42.490   17.268          25.222
+idle       TT        2.264    0.902           1.361
+idle       SS        3.553    0.902           2.651
+idle       FF        2.575    0.902           1.673
+one pass   TT       11.612    5.504           6.108
+one pass   SS       11.869    5.504           6.365
+one pass   FF       13.489    5.504           7.985
+full load  TT       36.400   17.268          19.132
+full load  SS       34.236   17.268          16.968
+full load  FF       42.542   17.268          25.274
 =========  ======  =======  =======  ==============
 
 Idle is 20,000 cycles after reset, configuration and the weight load with
 no block in flight. One pass covers three 8,650-cycle slots, each a block
 of one pass and its gap. Full load runs from the first to the last
 ``symbols_last`` of blocks of three passes back to back. At full load the
-standard cells take 19.087 mW at TT, against 20.968 mW in release 1.1, since
+standard cells take 19.132 mW at TT, against 20.968 mW in release 1.1, since
 the clock tree lost its dummy loads and its leaf buffers are sized to their
 load. Leakage at full load is about 0.15 mW at TT and 1.2 mW at SS.
-Sign-off's own figure at TT adds fixed SRAM figures and comes to 60.33 mW,
+Sign-off's own figure at TT adds fixed SRAM figures and comes to 60.38 mW,
 which is the power behind the IR drop above.
 
-Without the SRAMs, sign-off's power check gives 18.640 mW and the table
-above 19.087 mW at TT. On the final netlist and SPEF of run signoff-7 the
+Without the SRAMs, sign-off's power check gives 18.683 mW and the table
+above 19.132 mW at TT. On the final netlist and SPEF of run signoff-7 the
 two read 18.397 and 18.839 mW (the same figures as signoff-6), and we
 repeated both in OpenSTA on that netlist and SPEF, changing one input at a
 time:
@@ -297,8 +299,9 @@ the synchronizers and reset synchronizers are not scanned. The full order of
 every chain is delivered as the chain order view, ``ibdfe_chains.txt``, which
 the views step writes by tracing the chains through the final database
 (``flow/views_chains.tcl``). The table below is taken from that file for the
-final database of run signoff-11. Its chains have the lengths of release
-1.3's, but the order of the flops along them is new. The scan shift
+final database of run signoff-12, which equals signoff-11's. Its chains
+have the lengths of release 1.3's, but the order of the flops along them is
+new. The scan shift
 simulation of the same database shifted through every chain and found every
 flop and lockup latch holding its bit in the file's order.
 
@@ -326,7 +329,7 @@ chain  flops  first element (after ``scan_in``)                                 
 Every chain begins and ends on ``core_clk``, which times the scan ports.
 Chain 0 alone passes through the ``apb_clk`` domain, 73 flops between two
 lockup latches. The stitch inserts them as ``DLLx1_ASAP7_75t_L``, and the
-final netlist of run signoff-11 has them as ``DLLx1_ASAP7_75t_R``. In the file
+final netlist of run signoff-12 has them as ``DLLx1_ASAP7_75t_R``. In the file
 a latch takes a position of its own, so chain 0 has 476 positions for its
 474 flops:
 
@@ -349,7 +352,7 @@ during shift.
 
 In shift the paths into and out of both latches are timed for setup and hold,
 those between the clocks at their common edges. The table gives their slack in
-ps on the build of run signoff-11, from ``scripts/checks/lockup_slack.tcl`` on
+ps on the build of run signoff-12, from ``scripts/checks/lockup_slack.tcl`` on
 the final database and SPEF, one corner a session. That session leaves
 ``scan_en`` free, because OpenSTA passes no clock edge through a clock gate
 whose test input is held at 1. Sign-off times the same mode with ``scan_en``
@@ -359,13 +362,13 @@ held at 1. The flops are those at positions 237, 239, 311 and 313 above.
 path            from, to                       SS      SS      TT      TT      FF      FF
                                                setup   hold    setup   hold    setup   hold
 ==============  =============================  ======  ======  ======  ======  ======  ======
-into latch 0    ``sb_i[8]`` (core_clk) to      4926.6  46.3    4934.7  26.9    4941.5  18.9
+into latch 0    ``sb_i[8]`` (core_clk) to      4926.4  46.5    4934.6  27.0    4941.4  19.0
                 ``scan_lockup_0``
-out of latch 0  ``scan_lockup_0`` to           4512.1  5355.6  4634.5  5256.9  4700.2  5202.7
+out of latch 0  ``scan_lockup_0`` to           4510.8  5357.0  4633.6  5257.7  4699.5  5203.3
                 ``hold_wdata[11]`` (apb_clk)
-into latch 1    ``hold_index[0]`` (apb_clk)    4904.9  48.9    4922.7  29.1    4934.0  20.7
+into latch 1    ``hold_index[0]`` (apb_clk)    4904.9  48.9    4922.7  29.1    4934.0  20.6
                 to ``scan_lockup_1``
-out of latch 1  ``scan_lockup_1`` to           4954.2  4913.3  4978.5  4914.1  4990.8  4913.7
+out of latch 1  ``scan_lockup_1`` to           4954.2  4913.4  4978.3  4914.1  4990.7  4913.9
                 ``sb_i[0]`` (core_clk)
 ==============  =============================  ======  ======  ======  ======  ======  ======
 
@@ -396,7 +399,7 @@ FF into ``scan_lockup_1``). The leakage saved is negligible (about 2 nW at
 TT for the pair).
 
 ``SDFHx1`` has only an inverting output, ``QN``, and each flop drives the next
-scan input from it. The latches do not invert, and in signoff-11's order
+scan input from it. The latches do not invert, and in signoff-12's order
 view the inversion changes at every flop and nowhere else. A bit is
 therefore inverted once for every flop that it passes, so chains 3 to 15
 (odd length) return their input inverted and chains 0 to 2 return it
@@ -428,7 +431,7 @@ inverted    1 where the bit at the element's data pin (``SI`` or ``D``) is the
 instance    instance name
 ==========  =====================================================================
 
-The lines around the first latch of signoff-11's file are
+The lines around the first latch of signoff-12's file are
 
 .. code-block:: text
 
@@ -508,8 +511,8 @@ derates.
 A Liberty pin has one clock-to-output arc for both checks. The SS model holds
 the late arrival and the FF model the early one, so output setup is exact at
 SS and output hold is exact at FF. Output hold at SS and output setup at FF
-come out optimistic at the top level (by up to 238.6 ps on ``samples_ready``
-in run signoff-11) and must be taken from the block's own figures instead.
+come out optimistic at the top level (by up to 263.0 ps on ``samples_ready``
+in run signoff-12) and must be taken from the block's own figures instead.
 The head of each model gives those figures, with the mean clock arrivals at
 the block's registers.
 Its budgets count from the mean arrival, whereas sign-off counts from the
@@ -534,9 +537,9 @@ edge), on an obstruction over a signal pin, on a port without a setup or hold
 path, on a negative slack, and on a model figure more than 2 ps from the
 block's own.
 
-The trial ran in run signoff-11, on the views of its build, and passed at
-both corners. The models' heads gave mean arrivals of 259.4 ps for
-``core_clk`` and 50.3 ps for ``apb_clk`` at SS, and 174.1 and 32.6 ps at
+The trial ran in run signoff-12, on the views of its build, and passed at
+both corners. The models' heads gave mean arrivals of 259.7 ps for
+``core_clk`` and 50.2 ps for ``apb_clk`` at SS, and 174.5 and 32.5 ps at
 FF. The abstract's 351 pins equal those of the final DEF, and no obstruction
 covers a signal pin.
 
@@ -554,22 +557,22 @@ inside  M7     supply     2
 
 Slack in ps from the models at the top level. The figures marked with an
 asterisk are the block's own, where the model is optimistic (output hold at
-SS and output setup at FF, by up to 238.6 ps on ``samples_ready``). The SS and
-FF models agreed with the block's own figures within 0.4 ps everywhere else.
+SS and output setup at FF, by up to 263.0 ps on ``samples_ready``). The SS and
+FF models agreed with the block's own figures within 0.5 ps everywhere else.
 
 =========  ====  ======  =========  ========  =========  ========
 interface  dir   budget  SS setup   SS hold   FF setup   FF hold
 =========  ====  ======  =========  ========  =========  ========
-samples    in    376     98.8       60.5      263.2      18.2
-samples    out   376     86.1       199.4 *   263.1 *    100.8
-weights    in    470     55.4       52.9      182.8      18.7
-weights    out   470     45.3       152.7 *   194.0 *    77.4
-symbols    in    423     74.2       86.0      258.6      33.1
-symbols    out   423     196.9      53.2 *    340.4 *    18.3
-APB        in    4500    5047.6     46.6      5265.6     16.9
-APB        out   4500    5273.1     76.4 *    5377.1 *   35.3
-scan       in    376     261.7      51.9      384.0      25.4
-scan       out   376     189.3      93.4 *    331.4 *    38.5
+samples    in    376     94.4       58.6      269.9      18.0
+samples    out   376     59.5       205.6 *   252.9 *    104.3
+weights    in    470     44.4       53.8      184.5      18.7
+weights    out   470     27.8       152.7 *   188.6 *    77.7
+symbols    in    423     85.2       84.0      261.2      30.7
+symbols    out   423     169.8      53.2 *    330.6 *    18.3
+APB        in    4500    5046.9     46.5      5265.7     16.8
+APB        out   4500    5272.3     76.8 *    5376.8 *   35.6
+scan       in    376     272.1      52.4      390.2      22.9
+scan       out   376     194.1      90.1 *    335.4 *    36.7
 =========  ====  ======  =========  ========  =========  ========
 
 On the eco-2 build, the trial was seen to fail on an abstract with ``weights_data[0]`` moved to

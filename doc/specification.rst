@@ -569,25 +569,24 @@ top level places the block by the outline of its abstract. It leaves
 under the specification's bound of 26,950 um2. After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
-The latest build is that of run signoff-11, which fails sign-off on the
-slew of one net and is not signed off. Its database holds 425,116
+The latest build is that of run signoff-12. Its database holds 424,455
 instances:
 
 =====================  =========  ==============
 instances              count      area (um2)
 =====================  =========  ==============
-standard cells         81,958     10,725.0
+standard cells         82,110     10,749.1
 tap cells              3,256      94.9
-fill cells             339,895    9,498.1
+fill cells             339,082    9,474.0
 SRAMs                  7          3,832.2
 =====================  =========  ==============
 
-The 81,958 cells are those that sign-off counts as placed: every cell in
+The 82,110 cells are those that sign-off counts as placed: every cell in
 the rows with a signal pin, so the tie cells and the 930 spare cells are
 included and the tap and fill cells are not. They are 64% over the plan's
 50,000, because synthesis already gives 78,823 and placement, the tree,
-hold repair and the spares add about 3,100. Standard cells, tap cells and
-SRAMs fill the core to 58.2%.
+hold repair and the spares add about 3,300. Standard cells, tap cells and
+SRAMs fill the core to 58.3%.
 
 Threshold voltage
 -----------------
@@ -687,7 +686,7 @@ the pin tracks. No group lies in an SRAM halo, since those have no rows.
 The trial on release 1.2's global placement gave 59 groups (38 on the
 grid, 7 in the channels, 14 small control) with 919 cells in 103.9 um2,
 1.2% of the standard cells and 1.0% of their area. The placement of run
-signoff-11 gives 60 groups with 930 cells in 105.1 um2 (1.1% and 1.0%).
+signoff-12 gives 60 groups with 930 cells in 105.1 um2 (1.1% and 1.0%).
 
 Spare cells and tie cells are named ``spare_gNN_FUNCTION_K`` and
 ``spare_gNN_tie``, on the net ``spare_gNN_tie_lo``. Their supplies are

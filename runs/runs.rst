@@ -567,3 +567,14 @@ placement estimate of ``scripts/power/estimate.tcl`` (marked "estimate").
      - 10,725.0 (sign-off)
      - 19.087
      - ``signoff-11.rst``
+   * - signoff-12
+     - 4b6deac, fresh clone
+     - ``make signoff``: GDS, views, sign-off (fails only ``rebuilt``: the views were signoff-11's), own checks
+     - +3.4 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 10,749.1 (sign-off)
+     - 19.132
+     - ``signoff-12.rst``

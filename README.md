@@ -10,7 +10,7 @@ received spectrum, the weights and the previous pass's errors.
 
 ![layout](runs/layout.png)
 
-The picture is the final DEF of run signoff-11 (commit 23dcceb), drawn by
+The picture is the final DEF of run signoff-12 (commit 4b6deac), drawn by
 `scripts/picture/layout_png.py`: the seven SRAMs outlined in grey with
 their instance names, the standard-cell area shaded by the share of each
 1.08 um tile that cells fill, the clock gates in red and the 60 spare-cell
@@ -18,13 +18,16 @@ groups as orange rings. Fill, tap cells and the supply grid are left out.
 
 ## Status
 
-The design at the head of this repository is **not signed off**. Its last
-layout, run signoff-11 of commit 23dcceb, fails sign-off's `electrical`
-check on one net. Release 1.3 (commit 756fc59) is the last signed-off
-release, but its RTL lacks the admission fix below, so its layout no longer
-matches the specification.
+The design at the head of this repository is **not yet signed off**. Its
+layout, run signoff-12 of commit 4b6deac, passed every sign-off check but
+`rebuilt` and every own check. `rebuilt` failed because the views in that
+checkout were those of the build before (signoff-11); the views of
+signoff-12 are now committed, and a fresh build of that commit has not yet
+been judged. Release 1.3 (commit 756fc59) is the last signed-off release,
+but its RTL lacks the admission fix below, so its layout no longer matches
+the specification.
 
-Since release 1.3 the design has changed in three ways:
+Since release 1.3 the design has changed in four ways:
 
 - The stream ports judge a weight load complete from the cycle after its
   512th bin is taken. Before, a block whose samples waited through a load
@@ -39,71 +42,74 @@ Since release 1.3 the design has changed in three ways:
   BUFx4 in front of their leaf (record cts-10). Without it the new
   placement's tree read 76.8 ps of skew on global-route parasitics, against
   80 allowed (record signoff-10).
+- The flow's design repair holds every data net to 64 loads
+  (`flow/kit.tcl`). In run signoff-11 a BUFx24 drove 110 inputs of the
+  symbol FIFO's read multiplexer over a chain of M2 and M3 wire, and its far
+  loads saw 347.7 ps of slew at FF against the kit's 320 ps, which failed
+  sign-off's `electrical` check (record signoff-11). The limit is the
+  flow's own; the constraints set none.
 
-Signoff-11 ran `make signoff` in a clone under `/var/cache` that had run
-signoff-10 on commit afa8a6a and was then brought to 23dcceb. Synthesis,
-floorplan, scan insertion, grid and placement have the same inputs in both
-commits (their stamps matched), so the build kept those stages and redid
-the tree stage and all that follows. It gave
+Signoff-12 ran `make signoff` in a fresh clone of 4b6deac under
+`/var/cache`, at the Makefile's pinned thread counts, and gave
 
 ```
-SIGNOFF FAIL ibdfe (not signed off): 26 passed; failed: electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+SIGNOFF FAIL ibdfe (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
 ```
 
-`rebuilt` failed as expected, since the views committed then were release
-1.3's; the views of signoff-11 are now committed. `electrical` found 34
-pins over the kit's 320 ps of slew at FF (11 at TT), all loads of one net
-that a BUFx24 drives to 110 inputs of the symbol FIFO's read multiplexer
-(347.7 ps at worst). The ECO stage's design repair saw the net but changed
-nothing, because it judges the nets that it touches without a wire
-estimate. The fix, a split of such a net by location in the ECO stage or a
-slew margin on long nets at global routing, needs a new route and has not
-been made.
-
-Every own check of signoff-11 passed (clock tree, floorplan, scan,
-spares, power targets and ratios, idle operands, views trial, four-state
-reset).
+Its LEF and chain order view equal signoff-11's, and its Liberty models
+differ by up to 27 ps of port slack. Detailed routing ended with no marker,
+and the ECO stage had nothing to repair. The worst data slew is 296.3 ps at
+SS. The setup margin is thin: +3.4 ps at SS on a read of the workspace
+registers into the butterfly.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| block period, three passes, back to back | 7,300 cycles | 7,205 | R11 |
-| latency, last sample to last symbol | 7,800 cycles | 7,208 at one block every 8,650 cycles (`test=rotation`); 7,537 back to back | R11; back to back measured at the ports in `test=workload` with a probe added to the bench, on the RTL of afa8a6a |
-| synthesized cells, buffers and ties aside (sign-off's `size`) | 75,000 (1.5 times the planned 50,000) | 73,465 (78,823 in all; 81,958 placed) | R11 |
-| routed setup WNS, sign-off, every mode and corner | 0 | +13.2 ps (func, SS, `u_ws.rd_data1[32]` into the butterfly) | R11 |
-| routed hold WNS, sign-off, every mode and corner | 0 | +10.3 ps (FF, `samples_data[77]` into `u_stream_in`) | R11 |
-| data slew, capacitance, fanout (sign-off's `electrical`) | Liberty (320 ps), SDC | **fail**: 34 pins over at FF (347.7 ps), 11 at TT (323.9 ps), all on one net of `u_stream_out` | R11 |
-| clock slew at TT, register and SRAM clock pins (sign-off) | 60 ps | 34.4 ps over 7,583 pins | R11 |
-| clock slew at TT, every pin of the tree (own check; SS and FF reported) | 60 ps | 47.0 ps over 9,597 pins (50.0 at SS, 46.9 at FF) | R11, own check |
-| `core_clk` insertion delay at SS, all sinks with the SRAM clock pins | 350 ps | 324.5 ps over 7,511 sinks | R11, own check |
-| `core_clk` skew over the same sinks, SS and FF, both modes | 80 ps | 64.6 ps (SS), 43.3 ps (FF) | R11, own check |
-| lockup-latch crossings of chain 0 in `shift`, setup and hold at SS and FF | 0 | setup over 4.5 ns, hold over 4.9 ns (the paths into the latches, within one clock: +18.9 ps at FF) | R11, own figures |
-| router markers, DRC, LVS | 0, pass, pass | 0 (router and sign-off's checker), pass (59 of 294 windows), pass (metal traced to the cells' pins; no device extraction on this kit) | R11 |
-| gate-level simulation, equivalence (netlist and RTL), crossings, structure | pass | pass (24 runs; both equivalence checks; five crossing items) | R11 |
-| static IR drop | 2% | 0.91% (6.37 mV on VSS, estimate) | R11 |
-| power of `test=workload` at TT (sign-off, SRAMs included) | | 60.33 mW (estimate: typical-only SRAM model) | R11 |
-| standard-cell power at full load, TT (release 1.2) | 19.29 mW | 19.087 mW (release 1.3: 18.840 mW) | R11, own check |
-| standard-cell power, idle and one pass, against release 1.1 | 1.663 mW, 6.822 mW | 1.355 mW, 6.090 mW | R11, own check |
-| standard-cell power, idle and one-pass against full load | 15%, 50% | 7.1%, 31.9% | R11, own check |
-| multiplier operand toggles while the unit is idle | 0 | 0 on 821 operand bits (`test=idle`, `test=onepass`) | R11, own check |
-| hand-off views read into a test top (abstract against the DEF, port slack against the budgets at SS and FF) | pass | pass at SS and FF | R11, own check |
-| hand-off views equal to those of an earlier build (`[[rebuilt]]`) | equal, Liberty within 1% | not judged: signoff-11 failed it against release 1.3's views, and its own views are now committed | R11 |
-| flops behind clock gates | 90% | 98.5% (7,465 of 7,581) | R11, own check |
-| SLVT share of cells | 25% | 6.2% (5,117 of 81,958) | R11, own check |
-| spare cells: count and share of the cell area | 700 to 1,000, 1.5% | 930 in 60 groups (1.13% of 81,958 cells), 105.1 um2 (0.98%) | R11, own check |
-| spare cells: distance from any cell (a control register) to a complete group | 20 um (15 um) | 17.5 um (12.7 um) | R11, own check |
+| block period, three passes, back to back | 7,300 cycles | 7,205 | R12 |
+| latency, last sample to last symbol | 7,800 cycles | 7,208 at one block every 8,650 cycles (`test=rotation`); 7,537 back to back | R12; back to back measured at the ports in `test=workload` with a probe added to the bench, on the RTL of afa8a6a |
+| synthesized cells, buffers and ties aside (sign-off's `size`) | 75,000 (1.5 times the planned 50,000) | 73,465 (78,823 in all; 82,110 placed) | R12 |
+| routed setup WNS, sign-off, every mode and corner | 0 | +3.4 ps (func, SS, `u_ws.rd_data0[34]` into the butterfly) | R12 |
+| routed hold WNS, sign-off, every mode and corner | 0 | +10.3 ps (FF, `samples_data[77]` into `u_stream_in`) | R12 |
+| data slew and capacitance (sign-off's `electrical`; neither Liberty nor the SDC limits fanout) | Liberty (320 ps, 23.04 fF) | 0 pins over: 296.3 ps at SS, 295.4 ps at FF; 14.5 fF at FF (signoff-11: 34 pins over at FF, 347.7 ps) | R12 |
+| clock slew at TT, register and SRAM clock pins (sign-off) | 60 ps | 38.3 ps over 7,583 pins | R12 |
+| clock slew at TT, every pin of the tree (own check; SS and FF reported) | 60 ps | 48.2 ps over 9,597 pins (51.2 at SS, 48.1 at FF) | R12, own check |
+| `core_clk` insertion delay at SS, all sinks with the SRAM clock pins | 350 ps | 334.1 ps over 7,511 sinks | R12, own check |
+| `core_clk` skew over the same sinks, SS and FF, both modes | 80 ps | 74.2 ps (SS), 49.6 ps (FF) | R12, own check |
+| lockup-latch crossings of chain 0 in `shift`, setup and hold at SS and FF | 0 | setup over 4.5 ns, hold over 4.9 ns (the paths into the latches, within one clock: +19.0 ps at FF) | R12, own figures |
+| router markers, DRC, LVS | 0, pass, pass | 0 (router and sign-off's checker), pass (59 of 294 windows), pass (metal traced to the cells' pins; no device extraction on this kit) | R12 |
+| gate-level simulation, equivalence (netlist and RTL), crossings, structure | pass | pass (24 runs; both equivalence checks; five crossing items) | R12 |
+| static IR drop | 2% | 0.91% (6.37 mV on VSS, estimate) | R12 |
+| power of `test=workload` at TT (sign-off, SRAMs included) | | 60.38 mW (estimate: typical-only SRAM model) | R12 |
+| standard-cell power at full load, TT (release 1.2) | 19.29 mW | 19.132 mW (release 1.3: 18.840 mW) | R12, own check |
+| standard-cell power, idle and one pass, against release 1.1 | 1.663 mW, 6.822 mW | 1.361 mW, 6.108 mW | R12, own check |
+| standard-cell power, idle and one-pass against full load | 15%, 50% | 7.1%, 31.9% | R12, own check |
+| multiplier operand toggles while the unit is idle | 0 | 0 on 821 operand bits (`test=idle`, `test=onepass`) | R12, own check |
+| hand-off views read into a test top (abstract against the DEF, port slack against the budgets at SS and FF) | pass | pass at SS and FF | R12, own check |
+| hand-off views equal to those of an earlier build (`[[rebuilt]]`) | equal, Liberty within 1% | not judged: signoff-12 failed it against signoff-11's views (LEF and chain order equal, the Liberty models not), and its own views are now committed | R12 |
+| flops behind clock gates | 90% | 98.5% (7,465 of 7,581) | R12, own check |
+| SLVT share of cells | 25% | 6.2% (5,118 of 82,110) | R12, own check |
+| spare cells: count and share of the cell area | 700 to 1,000, 1.5% | 930 in 60 groups (1.13% of 82,110 cells), 105.1 um2 (0.98%) | R12, own check |
+| spare cells: distance from any cell (a control register) to a complete group | 20 um (15 um) | 17.5 um (12.7 um) | R12, own check |
 | metal-only ECO dry run: frozen, equivalence with the resynthesized RTL, routing, DRC, LVS, timing | pass | pass at release 1.3 (8 gates on spares, 23 nets rerouted, 0 cells moved); not run on the new layout | eco-dry-1, eco-dry-2 (release 1.3's build: the stage's own DEF comparison stops on the supply nets, open) |
-| flow ECO stage routing its changed nets alone, judged on run time and unchanged wires | faster than a whole route | open: did not converge in eco-2 or in signoff-11 and fell back to the whole route | eco-2, R11 |
-| outline 3:2 at 54% utilization | 3:2, 54% | die 200.88 x 133.92 um (26,901.8 um2, 1.500), core 194.4 x 129.6 um (1.500), 53.88% at the floorplan | R11, own check |
-| pins, macros, chains against the floorplan | pass | pass (349 pins, 7 SRAMs, 16 chains) | R11, own check |
-| scan chains | 16 | 16 of 473 or 474 flops; shift simulation passes, every flop and latch in the order of the chain order view | R11, own check |
-| four-state reset simulation | no unknown control output | pass | R11, own check |
-| RTL coverage, lines and branches | 90%, 90% | 99.6%, 99.0% | R11, also in CI |
-| mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (the survivors are discussed in the verification plan) | R11, also in CI |
+| flow ECO stage routing its changed nets alone, judged on run time and unchanged wires | faster than a whole route | open: did not converge in eco-2 or in signoff-11 and fell back to the whole route; signoff-12 had nothing to repair | eco-2, signoff-11 |
+| outline 3:2 at 54% utilization | 3:2, 54% | die 200.88 x 133.92 um (26,901.8 um2, 1.500), core 194.4 x 129.6 um (1.500), 53.88% at the floorplan | R12, own check |
+| pins, macros, chains against the floorplan | pass | pass (349 pins, 7 SRAMs, 16 chains) | R12, own check |
+| scan chains | 16 | 16 of 473 or 474 flops; shift simulation passes, every flop and latch in the order of the chain order view | R12, own check |
+| four-state reset simulation | no unknown control output | pass | R12, own check |
+| RTL coverage, lines and branches | 90%, 90% | 99.6%, 99.0% | R12, also in CI |
+| mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (the survivors are discussed in the verification plan) | R12, also in CI |
 
-R11 is run signoff-11, whose flow and sign-off inputs are those of commit
-23dcceb. SRAM timing and power rest on the kit's typical-only SRAM views
+R12 is run signoff-12, whose flow and sign-off inputs are those of commit
+4b6deac. SRAM timing and power rest on the kit's typical-only SRAM views
 (timing derated by 10%), so every figure that includes an SRAM is an
 estimate. Run names refer to the records in `runs/`.
+
+Weak points of signoff-12: setup at SS has 3.4 ps to spare (signoff-11:
+13.2 ps), and the tree's skew at SS 5.8 ps (74.2 against 80; signoff-11:
+64.6). The latest sink is a register 14 um from the rest of its leaf, whose global route
+came out longer than in signoff-11. The fanout limit splits wide nets at
+placement with small buffers, and 835 pins were over 320 ps on the first
+global-route estimate until the repair there mended them (record
+signoff-12).
 
 Also open: the flow ECO stage's routing of changed nets did not converge in
 signoff-11 either (30, 15 and 16 markers in three rounds, 52 minutes) and
@@ -125,7 +131,7 @@ run on the new layout.
 
 Releases 1.1 to 1.3 are signed off. Each release commit holds its views,
 its `runs/signoff.csv` and the record of its run. `runs/signoff.csv` is
-still release 1.3's, and `views/` holds the views of signoff-11. A
+still release 1.3's, and `views/` holds the views of signoff-12. A
 rebuild of release 1.0 (record rebuild-1) did not repeat its views, because
 the tree stage's `optimize_mirroring` did not repeat itself (record
 repeat-1).
