@@ -578,3 +578,14 @@ placement estimate of ``scripts/power/estimate.tcl`` (marked "estimate").
      - 10,749.1 (sign-off)
      - 19.132
      - ``signoff-12.rst``
+   * - signoff-13
+     - 1002a25, fresh clone (release 1.4)
+     - ``make signoff``: GDS, views, sign-off (SIGNOFF PASS), own checks; equal to signoff-12
+     - +3.4 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - 10,749.1 (sign-off)
+     - 19.132
+     - ``signoff-13.rst``
