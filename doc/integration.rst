@@ -129,7 +129,9 @@ The layout figures below come from the build of run signoff-12, which has
 this outline, unless noted. Signoff-12 has the outline and the supply straps
 of release 1.3 (run signoff-9), but its pins and its chain order are new, so
 its abstract and its chain order view differ from those of release 1.3. They
-equal those of run signoff-11, the build before it.
+equal those of run signoff-11, the build before it. Run signoff-13, the
+build of release 1.4, repeated signoff-12 byte for byte (final DEF, netlist
+and views).
 
 Pins
 ~~~~

@@ -66,3 +66,7 @@ started:
    PASS scan_order: 7573 flops and latches held their bits in file order, 2286262 checks
    views_trial ss: passed
    views_trial ff: passed
+
+``signoff run --release`` on the release commit 726c689 with this build
+gave ``SIGNOFF PASS ibdfe: 30 passed; not applicable: frozen, antenna,
+levels, faults``, with the lock and the record compared.

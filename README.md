@@ -18,14 +18,16 @@ groups as orange rings. Fill, tap cells and the supply grid are left out.
 
 ## Status
 
-The design at the head of this repository is **not yet signed off**. Its
-layout, run signoff-12 of commit 4b6deac, passed every sign-off check but
-`rebuilt` and every own check. `rebuilt` failed because the views in that
-checkout were those of the build before (signoff-11); the views of
-signoff-12 are now committed, and a fresh build of that commit has not yet
-been judged. Release 1.3 (commit 756fc59) is the last signed-off release,
-but its RTL lacks the admission fix below, so its layout no longer matches
-the specification.
+The design at the head of this repository is **signed off** as release 1.4
+(commit 726c689, run signoff-13). `signoff run --release` on that commit
+with the build of signoff-13 gave
+
+```
+SIGNOFF PASS ibdfe: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+
+and every own check passed. The release holds the admission fix below,
+which release 1.3 (commit 756fc59) lacks.
 
 Since release 1.3 the design has changed in four ways:
 
@@ -49,18 +51,22 @@ Since release 1.3 the design has changed in four ways:
   sign-off's `electrical` check (record signoff-11). The limit is the
   flow's own; the constraints set none.
 
-Signoff-12 ran `make signoff` in a fresh clone of 4b6deac under
-`/var/cache`, at the Makefile's pinned thread counts, and gave
+Two builds made the release. Signoff-12 ran `make signoff` in a fresh
+clone of commit 4b6deac under `/var/cache`, at the Makefile's pinned thread
+counts. Every check passed but `rebuilt`, which failed because the views in
+that checkout were those of the build before (signoff-11). Signoff-12's
+views were then committed (1002a25), and signoff-13, a `make signoff` of
+that commit in another fresh clone, repeated signoff-12 byte for byte (the
+final DEF, netlist and views) and gave
 
 ```
-SIGNOFF FAIL ibdfe (not signed off): 27 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+SIGNOFF PASS ibdfe: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 ```
 
-Its LEF and chain order view equal signoff-11's, and its Liberty models
-differ by up to 27 ps of port slack. Detailed routing ended with no marker,
-and the ECO stage had nothing to repair. The worst data slew is 296.3 ps at
-SS. The setup margin is thin: +3.4 ps at SS on a read of the workspace
-registers into the butterfly.
+with every own check passing, in 2 h 18 min. Detailed routing ended with
+no marker, and the ECO stage had nothing to repair. The worst data slew is
+296.3 ps at SS. The setup margin is thin: +3.4 ps at SS on a read of the
+workspace registers into the butterfly.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -84,7 +90,7 @@ registers into the butterfly.
 | standard-cell power, idle and one-pass against full load | 15%, 50% | 7.1%, 31.9% | R12, own check |
 | multiplier operand toggles while the unit is idle | 0 | 0 on 821 operand bits (`test=idle`, `test=onepass`) | R12, own check |
 | hand-off views read into a test top (abstract against the DEF, port slack against the budgets at SS and FF) | pass | pass at SS and FF | R12, own check |
-| hand-off views equal to those of an earlier build (`[[rebuilt]]`) | equal, Liberty within 1% | not judged: signoff-12 failed it against signoff-11's views (LEF and chain order equal, the Liberty models not), and its own views are now committed | R12 |
+| hand-off views equal to those of an earlier build (`[[rebuilt]]`) | equal, Liberty within 1% | pass: signoff-13's views equal signoff-12's, which are committed, byte for byte | signoff-13 |
 | flops behind clock gates | 90% | 98.5% (7,465 of 7,581) | R12, own check |
 | SLVT share of cells | 25% | 6.2% (5,118 of 82,110) | R12, own check |
 | spare cells: count and share of the cell area | 700 to 1,000, 1.5% | 930 in 60 groups (1.13% of 82,110 cells), 105.1 um2 (0.98%) | R12, own check |
@@ -99,11 +105,11 @@ registers into the butterfly.
 | mutants, all and control | 26 of 30, 14 of 20 | 100%, 80% (the survivors are discussed in the verification plan) | R12, also in CI |
 
 R12 is run signoff-12, whose flow and sign-off inputs are those of commit
-4b6deac. SRAM timing and power rest on the kit's typical-only SRAM views
+4b6deac; signoff-13 (commit 1002a25, release 1.4) gave the same figures. SRAM timing and power rest on the kit's typical-only SRAM views
 (timing derated by 10%), so every figure that includes an SRAM is an
 estimate. Run names refer to the records in `runs/`.
 
-Weak points of signoff-12: setup at SS has 3.4 ps to spare (signoff-11:
+Weak points of release 1.4: setup at SS has 3.4 ps to spare (signoff-11:
 13.2 ps), and the tree's skew at SS 5.8 ps (74.2 against 80; signoff-11:
 64.6). The latest sink is a register 14 um from the rest of its leaf, whose global route
 came out longer than in signoff-11. The fanout limit splits wide nets at
@@ -124,14 +130,15 @@ run on the new layout.
 
 | release | commit | run | `signoff run --release` | own checks | contents |
 |---|---|---|---|---|---|
+| 1.4 | 726c689 | signoff-13 | SIGNOFF PASS, 30 passed | all passed | admission fix, fanout limit in the flow |
 | 1.3 | 756fc59 | signoff-9 | SIGNOFF PASS, 30 passed | all passed | spare cells, metal-only ECO stage |
 | 1.2 | d3848e8 | signoff-7 | SIGNOFF PASS, 30 passed | all passed | full-load power 8% under release 1.1 |
 | 1.1 | e9a6263 | signoff-5 | SIGNOFF PASS, 30 passed | all passed | clock slew of release 1.0 closed |
 | 1.0 | 211f997 | signoff-3 | SIGNOFF PASS, 30 passed | clock slew of `u_cg_wswr` open (74.1 ps at TT) | first release, not signed off |
 
-Releases 1.1 to 1.3 are signed off. Each release commit holds its views,
-its `runs/signoff.csv` and the record of its run. `runs/signoff.csv` is
-still release 1.3's, and `views/` holds the views of signoff-12. A
+Releases 1.1 to 1.4 are signed off. Each release commit holds its views,
+its `runs/signoff.csv` and the record of its run; those of release 1.4 are
+the ones in the tree. A
 rebuild of release 1.0 (record rebuild-1) did not repeat its views, because
 the tree stage's `optimize_mirroring` did not repeat itself (record
 repeat-1).
@@ -185,8 +192,8 @@ its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), `signoff run
 --early` on the placed database and the own checks of the placed design.
 `.ci/run` calls it with an empty HOME. It passed on a clean checkout of
-commit f77b9df (the flow of signoff-11) in 19 min 15 s beside the build of
-signoff-11, and earlier on clean checkouts of the flows of releases 1.3
+commit 3534212 (the flow of release 1.4) in 19 min 51 s beside the build of
+signoff-13, and earlier on clean checkouts of the flows of releases 1.3
 (fafb736, 18 min 56 s), 1.2 (aad86c3, 18 min 30 s) and 1.1 (e9a6263,
 21 min 57 s).
 `build/` is where everything is built; make it a link to a cache folder if
@@ -211,7 +218,7 @@ views, the power figures and the slack of the lockup-latch and read-capture
 paths, three own checks at a time. It fails if any of them fails. Only SIGNOFF PASS from the command,
 with every own check passing, signs the design off. Detailed routing takes
 35 to 50 minutes and up to 25 GB at its eight threads (runs signoff-4,
-signoff-6 and signoff-11), so two builds on one machine must not route at
+signoff-6, signoff-11 and signoff-12: 42 minutes, 25.3 GB at peak), so two builds on one machine must not route at
 once. When the ECO stage repairs cells, its changed-net routing has so far
 not converged, and it routes the whole design again after three rounds
 (52 and 44 minutes in signoff-11).
@@ -221,7 +228,8 @@ The stages up to global routing repeat exactly at the pinned thread counts
 ran each stage of release 1.0's build a second time and compared the DEF,
 and found the one step that did not repeat (`optimize_mirroring`, now left
 out), and the tree and global route of signoff-11 repeated record cts-10.
-Detailed routing does not repeat exactly: signoff-9 took one marker more
+Detailed routing has not always repeated: signoff-9 took one marker more
 than signoff-8 in its first pass and then went its own way, with views
-within 0.16% of each other. The release run's `[[rebuilt]]` check compares
+within 0.16% of each other, while signoff-13 repeated signoff-12's markers
+pass by pass and its final DEF, netlist and views byte for byte. The release run's `[[rebuilt]]` check compares
 the views that it builds with the committed ones.
