@@ -589,3 +589,14 @@ placement estimate of ``scripts/power/estimate.tcl`` (marked "estimate").
      - 10,749.1 (sign-off)
      - 19.132
      - ``signoff-13.rst``
+   * - eco-dry-3
+     - a423c1c on signoff-13's final database
+     - metal-only ECO of eight gates: the stage's own comparison failed on the supply nets; frozen, equivalence, routing, DRC, LVS, timing pass
+     - +3.4 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - 0
+     - 0
+     - unchanged
+     - not run
+     - ``eco-dry-3.rst``

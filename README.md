@@ -95,7 +95,7 @@ workspace registers into the butterfly.
 | SLVT share of cells | 25% | 6.2% (5,118 of 82,110) | R12, own check |
 | spare cells: count and share of the cell area | 700 to 1,000, 1.5% | 930 in 60 groups (1.13% of 82,110 cells), 105.1 um2 (0.98%) | R12, own check |
 | spare cells: distance from any cell (a control register) to a complete group | 20 um (15 um) | 17.5 um (12.7 um) | R12, own check |
-| metal-only ECO dry run: frozen, equivalence with the resynthesized RTL, routing, DRC, LVS, timing | pass | pass at release 1.3 (8 gates on spares, 23 nets rerouted, 0 cells moved); not run on the new layout | eco-dry-1, eco-dry-2 (release 1.3's build: the stage's own DEF comparison stops on the supply nets, open) |
+| metal-only ECO dry run: frozen, equivalence with the resynthesized RTL, routing, DRC, LVS, timing | pass | pass on release 1.4's build (8 gates on spares, 23 nets rerouted, 0 cells moved), sign-off run on the stage's outputs; the stage's own DEF comparison stops on the supply nets (open) | eco-dry-3 (release 1.4), eco-dry-1, eco-dry-2 |
 | flow ECO stage routing its changed nets alone, judged on run time and unchanged wires | faster than a whole route | open: did not converge in eco-2 or in signoff-11 and fell back to the whole route; signoff-12 had nothing to repair | eco-2, signoff-11 |
 | outline 3:2 at 54% utilization | 3:2, 54% | die 200.88 x 133.92 um (26,901.8 um2, 1.500), core 194.4 x 129.6 um (1.500), 53.88% at the floorplan | R12, own check |
 | pins, macros, chains against the floorplan | pass | pass (349 pins, 7 SRAMs, 16 chains) | R12, own check |
@@ -118,13 +118,13 @@ global-route estimate until the repair there mended them (record
 signoff-12).
 
 Also open: the flow ECO stage's routing of changed nets did not converge in
-signoff-11 either (30, 15 and 16 markers in three rounds, 52 minutes) and
-fell back to the whole route; on release 1.3's build the metal-only stage
-stopped at its own DEF comparison on the supply nets (record eco-dry-2);
-and sign-off's DRC samples 59 of 294 windows. The metal-only dry run
-(`make eco-dry`, `tests/cases/eco_dry`) was made and run at release 1.3
-(commit 756fc59, on the builds of signoff-8 and signoff-9) and has not been
-run on the new layout.
+eco-2 or in signoff-11 (30, 15 and 16 markers in three rounds, 52 minutes)
+and fell back to the whole route; the metal-only stage stops at its own
+DEF comparison on the supply nets (records eco-dry-2 and eco-dry-3); and
+sign-off's DRC samples 59 of 294 windows. The metal-only dry run
+(`make eco-dry`, `tests/cases/eco_dry`) was made at release 1.3 (commit
+756fc59, on the builds of signoff-8 and signoff-9) and run again from
+commit a423c1c on release 1.4's build (record eco-dry-3).
 
 ## Releases
 
@@ -191,9 +191,9 @@ runs the model's self-checks and the workspace replay, `signoff run
 its checks (unconstrained endpoints, constraints that match nothing, macro
 legality, supply connections, floorplan and scan targets), `signoff run
 --early` on the placed database and the own checks of the placed design.
-`.ci/run` calls it with an empty HOME. It passed on a clean checkout of
-commit 3534212 (the flow of release 1.4) in 19 min 51 s beside the build of
-signoff-13, and earlier on clean checkouts of the flows of releases 1.3
+`.ci/run` calls it with an empty HOME. It passed on clean checkouts of
+the release 1.4 commit 726c689 in 20 min 21 s and of commit 3534212 (the
+same flow) in 19 min 51 s beside the build of signoff-13, and earlier on clean checkouts of the flows of releases 1.3
 (fafb736, 18 min 56 s), 1.2 (aad86c3, 18 min 30 s) and 1.1 (e9a6263,
 21 min 57 s).
 `build/` is where everything is built; make it a link to a cache folder if
